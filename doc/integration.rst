@@ -1,0 +1,156 @@
+Mollendo-STQ integration notes
+==============================
+
+You integrate ``stq_top`` as one hard block per 400G port. Its west edge faces the host
+interface, the flag slave and the register ring master, and its east edge faces the
+transmit engine. The ports, encodings and registers are given in the interface
+document, and this note covers what the chip must provide around them.
+
+Clocks
+------
+
+``core_clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 250 MHz (4.000 ns). The two
+clocks are asynchronous to each other, and the block makes no assumption about their
+phase. Every port except ``ring_in`` and ``ring_out`` is timed to ``core_clk``, and those
+two to ``ring_clk``. In scan shift both clock ports run at 10.0 ns.
+
+Both clocks must run while their reset pin is low, because the reset synchronizers
+and every flop behind them are synchronous.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
+asynchronously. Inside, each is synchronized by two flops in its own domain, and each
+slice receives it one cycle later through its own register. Hold each pin low for at
+least 4 cycles of its own clock so that every flop sees the reset.
+
+``core_rst_n`` is the ARESETn of ``s_axi`` and ``m_axi`` and the reset of the
+descriptor lanes and ``cevt``. Drive the reset of the host interface, the flag slave
+and the transmit engine from the same source, because transfers in flight on these
+ports are lost in a core reset and the block does not resume a half-done burst or
+match events against a cleared tracking FIFO.
+
+After the release of ``core_rst_n`` the block walks its counter SRAMs for 128 core
+cycles and keeps ``s_axi_awready``, ``s_axi_wready`` and ``cevt_ready`` low until the
+walk has ended. Software must then:
+
+#. wait for the first ring access to a core register that completes without error
+#. write ``FLAG_BASE0`` to ``FLAG_BASE3`` (``flag_base`` is 0 after a core reset)
+#. write the descriptors and then the setup of every stream that it uses
+
+The descriptor pools keep their contents through a core reset but hold unknown data
+after power-up.
+
+``ring_rst_n`` can be asserted alone, and the core keeps running through it. The ring
+master is either reset with it or must restart after it as the ring rules below give.
+The two resets can be released in either order.
+
+AXI defaults on m_axi
+---------------------
+
+The flag master has no AWID, AWLEN, AWSIZE, AWBURST, WSTRB or WLAST port. Tie these at
+the interconnect to the values of its flag writes.
+
+.. list-table:: m_axi tie-offs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Value
+   * - AWID
+     - one fixed ID (0), so that the flags of a stream are written in order
+   * - AWLEN
+     - 0 (single beat)
+   * - AWSIZE
+     - 100 (16 bytes)
+   * - AWBURST
+     - 01 (INCR)
+   * - WSTRB
+     - all ones
+   * - WLAST
+     - 1
+
+AWLOCK, AWCACHE, AWPROT and AWQOS are not driven by the block. Tie them to the values
+that the system uses for a normal write to GPU memory. ``m_axi`` only writes and
+has no BID input, so the interconnect must return the responses of this master in
+order.
+
+The host slave ``s_axi`` is write-only. It has no AR or R channel, so the interconnect
+must answer any read of its window itself. The slave takes a 16-bit address and a 4-bit
+ID, and ignores AWLOCK, AWCACHE, AWPROT and AWQOS.
+
+Register ring
+-------------
+
+The ring is a 16-bit daisy chain on ``ring_clk`` that enters at the top's ``ring_in``,
+passes the top node and the four slices, and leaves on ``ring_out``. Connect
+``ring_out`` back to the ring master. The hop of a HEADER selects the node: 0 for the
+top, 1 to 4 for ``u_slice0`` to ``u_slice3``.
+
+The master must follow the rules of the interface document (section Register ring).
+It sends IDLE whenever it has nothing to send, keeps one access outstanding, and after
+a ring reset sends no HEADER until ``ring_out`` shows IDLE. An access to a core register
+while a core reset or counter walk may be in progress comes back with the error bit
+set, and the master should try it again later.
+
+Scan
+----
+
+``scan_en`` must be 0 in functional mode. While it is 1 every clock gate is open and
+both clocks must run at the scan shift period. The top has 44 chains, and the top ports
+reach every chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Domain
+     - Chain
+   * - ``9k`` to ``9k+7``
+     - core
+     - core chains 0 to 7 of ``u_slice`` ``k`` (k = 0 to 3)
+   * - ``9k+8``
+     - ring
+     - ring chain of ``u_slice`` ``k``
+   * - 36 to 42
+     - core
+     - core chains of the top
+   * - 43
+     - ring
+     - ring chain of the top
+
+Every chain holds at most 600 flops of one domain, and is stitched in placement order.
+
+Hand-off views
+--------------
+
+Each level, ``stq_slice`` and ``stq_top``, is delivered as GDS, LEF, Liberty for the SS
+and FF corners (written one corner at a time), a netlist, SPEF and SDC for the
+``func`` and ``scan`` modes. The chip uses the views of ``stq_top``. The slice views are
+used inside the top and are delivered so that you can repeat flat timing. The SDC
+gives both clocks, the port budgets of the interface document and the crossings
+between the two domains.
+
+Placement
+---------
+
+Place ``stq_top`` in R0. Inside it, the four slice copies are placed from north
+(``u_slice0``) to south (``u_slice3``), all in R0, with the top's own logic in strips on
+the west and east edges. The block routes signals on M1 to M7. M8 and M9 over the block
+carry its power grid, so the chip must not route over it on M8 or M9. Keep the chip's
+signal routes on M7 and below out of the block's outline as well.
+
+Power
+-----
+
+The block's supply pins are VDD and VSS on M9. The grid is designed for VDD and VSS
+bumps alternating on a 50 um pitch over the whole block outline, with each bump landing
+on the M9 strap of its own rail. Place the block so that the chip's bump array lines up
+with this pattern, because the block's IR drop is computed with one source over each
+bump.
+
+The block's IR budget is 3% of 0.7 V per rail at 1.25 times its peak workload power,
+measured from the bumps to the cells. Drops in the package and the bumps themselves
+are outside this budget and belong to the chip.

@@ -1,0 +1,40 @@
+include = "signoff/stq_top.limits.toml"
+design = "designs/stq_top.json"
+patience = 8
+
+[files]
+synth = "build/stq_top/1_synth.v"
+odb = "build/stq_top/6_final.odb"
+gds = "build/stq_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stq_top_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/stq_top_scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "stq_slice"
+lef = "build/stq_slice/stq_slice.lef"
+gds = "build/stq_slice/6_final.gds"
+lib = { slow = "build/stq_slice/stq_slice_ss.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement order after global placement"
