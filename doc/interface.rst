@@ -503,7 +503,10 @@ let ``d = (q - e) mod 2^24``.
 
 Within a chain, the index after ``i`` is ``first`` when ``i`` equals ``last``, and
 ``(i + 1) mod 512`` otherwise. The host must write ``first <= last`` and a length no
-larger than the ring. Any other setting is applied with the same rule.
+larger than the ring. A setup whose length is larger than its ring (``last - first + 1``
+modulo 512, where 0 stands for 512) is stored with the ring size as its length, so a
+chain never passes ``last`` twice. A ring with ``first > last`` follows the same rules
+modulo 512.
 
 .. list-table:: Example: ring 16 to 21, length 4
    :header-rows: 1

@@ -105,11 +105,16 @@ class Slice:
 
     def setup(self, local, word):
         first = bits(word, 24, 9)
+        last = bits(word, 33, 9)
+        size = (last - first + 1) % DESCRIPTORS or DESCRIPTORS
+
+        # cap the chain at the ring size
+        length = min(bits(word, 42, 8) + 1, size)
         self.streams[local] = Stream(
             expected=bits(word, 0, 24),
             first=first,
-            last=bits(word, 33, 9),
-            length=bits(word, 42, 8) + 1,
+            last=last,
+            length=length,
             enable=bool(bits(word, 50, 1)),
             pointer=first,
         )

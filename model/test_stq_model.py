@@ -76,6 +76,19 @@ def test_chain_wraps_inside_its_ring():
     assert sent == [16, 17, 18, 19, 20, 21, 16, 17, 18, 19, 20, 21]
 
 
+def test_chain_longer_than_its_ring_is_capped():
+    model = StqModel()
+    for index in range(16, 24):
+        post(model, 0, index, index)
+    setup_stream(model, 0, expected=0, first=16, last=18, length=5)
+
+    for sequence in range(2):
+        ring_doorbell(model, 0, sequence)
+
+    sent = [item.data for item in drain(model, 0)]
+    assert sent == [16, 17, 18, 16, 17, 18]
+
+
 def test_out_of_order_pair_leaves_in_sequence():
     model = StqModel()
     setup_stream(model, 2, expected=1, first=0, last=7)

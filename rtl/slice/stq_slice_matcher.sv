@@ -79,6 +79,14 @@ module stq_slice_matcher
   assign input_seq_next = input_seq + 24'd1;
   assign input_distance = input_last - input_first;
   assign input_size = input_last - input_first + 9'd1;
+
+  // Cap a setup's chain at its ring size, so that a chain passes last at most once and
+  // the pointer advance below stays exact. A size of 0 stands for all 512 descriptors.
+  logic length_over_size;
+  logic [LENGTH_BITS-1:0] input_length_capped;
+
+  assign length_over_size = (input_size != 9'd0) & ({1'b0, input_length} >= input_size);
+  assign input_length_capped = length_over_size ? input_size[LENGTH_BITS-1:0] - 8'd1 : input_length;
   assign input_same_result = compare_valid & (input_stream == compare_stream);
   assign input_same_written = result_valid & (input_stream == result_stream);
 
@@ -144,7 +152,7 @@ module stq_slice_matcher
     compare_seq_next <= input_seq_next;
     compare_first <= input_first;
     compare_last <= input_last;
-    compare_length <= input_length;
+    compare_length <= input_length_capped;
     compare_enable <= input_enable;
     compare_distance <= input_distance;
     compare_size <= input_size;
