@@ -78,7 +78,7 @@ package stq_pkg;
   localparam int WALK_CYCLES = 128;
 
   // parking buffer depth, the slice's sizing parameter (8 to 24)
-  localparam int PARK_ENTRIES = 16;
+  localparam int PARK_ENTRIES = 24;
 
   // completion tracking and release queue depths
   localparam int TRACK_ENTRIES = 32;

@@ -3,9 +3,9 @@ design = "designs/stq_slice.json"
 patience = 4
 
 [files]
-synth = "build/stq_slice/1_synth.v"
-odb = "build/stq_slice/6_final.odb"
-gds = "build/stq_slice/6_final.gds"
+synth = "build/stq_slice/synth.v"
+odb = "build/stq_slice/final.odb"
+gds = "build/stq_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/stq_top.json"
 patience = 8
 
 [files]
-synth = "build/stq_top/1_synth.v"
-odb = "build/stq_top/6_final.odb"
-gds = "build/stq_top/6_final.gds"
+synth = "build/stq_top/synth.v"
+odb = "build/stq_top/final.odb"
+gds = "build/stq_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "stq_slice"
 lef = "build/stq_slice/stq_slice.lef"
-gds = "build/stq_slice/6_final.gds"
+gds = "build/stq_slice/final.gds"
 lib = { slow = "build/stq_slice/stq_slice_ss.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
 
 [[inserted]]

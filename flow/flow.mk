@@ -1,0 +1,169 @@
+# Implementation flow
+
+BUILD ?= build
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(KIT)/lib/NLDM
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/stamp.py
+
+# Pin the thread count, so that every run repeats exactly
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+ODB_PYTHON := openroad -python -no_splash -exit
+export YOSYS_MAX_THREADS := 8
+
+# kit views
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+LIB_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+lib_files = $(foreach group,$(LIB_GROUPS),$(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(1)_$(2)_nldm,$(group)))
+LVT_SS_LIBS := $(call lib_files,LVT,SS)
+LVT_FF_LIBS := $(call lib_files,LVT,FF)
+SLVT_SS_LIBS := $(call lib_files,SLVT,SS)
+SLVT_FF_LIBS := $(call lib_files,SLVT,FF)
+
+# Cells kept out of synthesis and repair: flops without a scan twin, negative-edge and
+# asynchronous flops, latches, scan flops and clock gates (placed by script or RTL only),
+# and the kit's fractional-drive cells, whose pins are hard to reach.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_* \
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+
+# RTL
+PACKAGE := rtl/stq_pkg.sv
+COMMON_RTL = $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)) $(wildcard rtl/ring/*.sv)
+SLICE_RTL = $(PACKAGE) $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
+TOP_RTL = $(SLICE_RTL) $(wildcard rtl/top/*.sv)
+
+# slice settings
+stq_slice_RTL = $(SLICE_RTL)
+stq_slice_BLACKBOXES :=
+stq_slice_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+stq_slice_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+stq_slice_SYNTH_LIBS = $(stq_slice_MACRO_LIBS)
+stq_slice_SDC := constraints/stq_slice_func.sdc
+stq_slice_SDC_FILES := constraints/stq_slice_func.sdc constraints/stq_slice_common.sdc
+stq_slice_FLOORPLAN := ASPECT=1.6 UTILIZATION=0.53 CORE_MARGIN=1.7 MIN_CORE_HEIGHT=84.0 REPAIR_GROWTH=0.10 HALO=2.0
+stq_slice_MACROS := COUNTER_COLUMN=0.38 POOL_COLUMN=0.59 POOL_CHANNEL=9.0
+stq_slice_ROUTING := MIN_LAYER=M2 MAX_LAYER=M6
+stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_slice_VIEWS :=
+stq_slice_VIEW_SS :=
+stq_slice_VIEW_FF :=
+
+# top settings
+stq_top_RTL = $(TOP_RTL)
+stq_top_BLACKBOXES := stq_slice
+stq_top_MACRO_LEFS = $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef $(BUILD)/stq_slice/stq_slice.lef
+stq_top_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+stq_top_SYNTH_LIBS := $(sort $(stq_top_MACRO_LIBS) $(stq_slice_MACRO_LIBS))
+stq_top_SDC := constraints/stq_top_func.sdc
+stq_top_SDC_FILES := constraints/stq_top_func.sdc constraints/stq_top_common.sdc
+stq_top_FLOORPLAN := CHANNEL=6.0 CORE_MARGIN=1.7 STRIP_UTILIZATION=0.50 WEST_SHARE=0.65 MIN_STRIP_LOGIC=8.0 REPAIR_GROWTH=0.10 HALO=3.0
+stq_top_MACROS :=
+stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
+stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
+stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
+stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF)
+
+# Environment of a stage: the level, its views and its settings
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+  LIBS_SS="$(LVT_SS_LIBS) $(SLVT_SS_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_SS)" \
+  LIBS_FF="$(LVT_FF_LIBS) $(SLVT_FF_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_FF)" \
+  SDC=$($(1)_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  $($(1)_FLOORPLAN) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE)
+
+# Stages of one level. Each stage's stamp holds a hash of its inputs' content and of
+# the stage's settings, and is rewritten only when that hash changes.
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SETTINGS = $(call level_env,$(1))
+
+$$($(1)_DIR)/synth.stamp: FORCE | $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_RTL) $$($(1)_VIEWS) flow/synth.tcl flow/link.tcl flow/libs.tcl -- $$($(1)_BLACKBOXES) $$($(1)_MACRO_LEFS) $$($(1)_SYNTH_LIBS) "$(DONT_USE_CELLS)"
+$$($(1)_DIR)/synth.odb: $$($(1)_DIR)/synth.stamp
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	@echo "== $(1): synthesis"
+	@/usr/bin/time -f "$(1) synth: %e s" -o $$(@D)/logs/synth.time \
+	  env $$($(1)_SETTINGS) RTL_FILES="$$($(1)_RTL)" BLACKBOX_MODULES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_LIBS="$(LVT_SS_LIBS)" MACRO_LIBS="$$($(1)_SYNTH_LIBS)" CLOCK_PERIOD=1111 \
+	  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD=3.898 BUFFER="BUFx2_ASAP7_75t_L A Y" \
+	  TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L" \
+	  yosys -q -l $$(@D)/logs/synth.log -c flow/synth.tcl
+	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/link.log flow/link.tcl
+	@cat $$(@D)/logs/synth.time
+
+$$($(1)_DIR)/floorplan.stamp: FORCE | $$($(1)_DIR)/synth.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/synth.odb $$($(1)_VIEWS) flow/outline.py flow/floorplan.tcl -- $$($(1)_FLOORPLAN)
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	@echo "== $(1): floorplan"
+	@env $$($(1)_SETTINGS) $(ODB_PYTHON) flow/outline.py
+	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/floorplan.log flow/floorplan.tcl
+
+$$($(1)_DIR)/macros.stamp: FORCE | $$($(1)_DIR)/floorplan.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/floorplan.odb $$($(1)_VIEWS) flow/macros.py -- $$($(1)_FLOORPLAN) $$($(1)_MACROS)
+$$($(1)_DIR)/macros.odb: $$($(1)_DIR)/macros.stamp
+	@echo "== $(1): macro placement"
+	@env $$($(1)_SETTINGS) $(ODB_PYTHON) flow/macros.py
+
+$$($(1)_DIR)/pins.stamp: FORCE | $$($(1)_DIR)/macros.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/macros.odb $$($(1)_VIEWS) flow/pins.py flow/$(1).pins
+$$($(1)_DIR)/pins.odb: $$($(1)_DIR)/pins.stamp
+	@echo "== $(1): pin placement"
+	@env $$($(1)_SETTINGS) PIN_ORDER=flow/$(1).pins $(ODB_PYTHON) flow/pins.py
+
+$$($(1)_DIR)/taps.stamp: FORCE | $$($(1)_DIR)/pins.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/pins.odb $$($(1)_VIEWS) flow/taps.tcl -- $$($(1)_FLOORPLAN)
+$$($(1)_DIR)/taps.odb: $$($(1)_DIR)/taps.stamp
+	@echo "== $(1): tap cells"
+	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/taps.log flow/taps.tcl
+
+$$($(1)_DIR)/grid.stamp: FORCE | $$($(1)_DIR)/taps.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/taps.odb $$($(1)_VIEWS) flow/grid.tcl flow/$(1)_grid.tcl
+$$($(1)_DIR)/grid.odb: $$($(1)_DIR)/grid.stamp
+	@echo "== $(1): power grid"
+	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/grid.log flow/grid.tcl
+
+$$($(1)_DIR)/place.stamp: FORCE | $$($(1)_DIR)/grid.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/grid.odb $$($(1)_VIEWS) flow/place.tcl flow/libs.tcl $$($(1)_SDC_FILES) -- $$($(1)_ROUTING) $$($(1)_PLACE) "$(DONT_USE_CELLS)"
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
+	@echo "== $(1): placement and repair"
+	@/usr/bin/time -f "$(1) place: %e s" -o $$(@D)/logs/place.time \
+	  env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/place.log flow/place.tcl
+	@cat $$(@D)/logs/place.time
+endef
+
+$(eval $(call level_rules,stq_slice))
+$(eval $(call level_rules,stq_top))
+
+# Abstract of the placed slice: one LEF and one Liberty view per corner, each corner in
+# a session of its own, because a session with both gives every view the slow arcs.
+$(BUILD)/stq_slice/abstract.stamp: FORCE | $(BUILD)/stq_slice/place.odb
+	@$(STAMP) $@ $(BUILD)/stq_slice/place.odb flow/abstract.tcl flow/libs.tcl $(stq_slice_SDC_FILES)
+$(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
+	@echo "== stq_slice: abstract"
+	@env $(stq_slice_SETTINGS) CORNER=ss $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ss.log flow/abstract.tcl
+	@env $(stq_slice_SETTINGS) CORNER=ff $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ff.log flow/abstract.tcl
+$(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib: $(BUILD)/stq_slice/stq_slice.lef
+
+.DELETE_ON_ERROR:
+
+# targets
+.PHONY: FORCE slice-synth slice-floorplan slice-macros slice-pins slice-taps slice-grid slice-place slice-abstract \
+  top-synth top-floorplan top-macros top-pins top-taps top-grid top-place
+FORCE:
+slice-synth: $(BUILD)/stq_slice/synth.odb
+slice-floorplan: $(BUILD)/stq_slice/floorplan.odb
+slice-macros: $(BUILD)/stq_slice/macros.odb
+slice-pins: $(BUILD)/stq_slice/pins.odb
+slice-taps: $(BUILD)/stq_slice/taps.odb
+slice-grid: $(BUILD)/stq_slice/grid.odb
+slice-place: $(BUILD)/stq_slice/place.odb
+slice-abstract: $(BUILD)/stq_slice/stq_slice.lef
+top-synth: $(BUILD)/stq_top/synth.odb
+top-floorplan: $(BUILD)/stq_top/floorplan.odb
+top-macros: $(BUILD)/stq_top/macros.odb
+top-pins: $(BUILD)/stq_top/pins.odb
+top-taps: $(BUILD)/stq_top/taps.odb
+top-grid: $(BUILD)/stq_top/grid.odb
+top-place: $(BUILD)/stq_top/place.odb
