@@ -20,6 +20,8 @@ LVT_SS_LIBS := $(call lib_files,LVT,SS)
 LVT_FF_LIBS := $(call lib_files,LVT,FF)
 SLVT_SS_LIBS := $(call lib_files,SLVT,SS)
 SLVT_FF_LIBS := $(call lib_files,SLVT,FF)
+LVT_TT_LIBS := $(call lib_files,LVT,TT)
+SLVT_TT_LIBS := $(call lib_files,SLVT,TT)
 
 # Cells kept out of synthesis and repair: flops without a scan twin, negative-edge and
 # asynchronous flops, latches, scan flops and clock gates (placed by script or RTL only),
@@ -48,6 +50,7 @@ stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
 stq_slice_VIEWS :=
 stq_slice_VIEW_SS :=
 stq_slice_VIEW_FF :=
+stq_slice_VIEW_TT :=
 
 # top settings
 stq_top_RTL = $(TOP_RTL)
@@ -63,13 +66,15 @@ stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
 stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
-stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF)
+stq_top_VIEW_TT = $(BUILD)/stq_slice/stq_slice_tt.lib
+stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF) $(stq_top_VIEW_TT)
 
 # Environment of a stage: the level, its views and its settings
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
   LIBS_SS="$(LVT_SS_LIBS) $(SLVT_SS_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_SS)" \
   LIBS_FF="$(LVT_FF_LIBS) $(SLVT_FF_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_FF)" \
+  LIBS_TT="$(LVT_TT_LIBS) $(SLVT_TT_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_TT)" \
   SDC=$($(1)_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $($(1)_FLOORPLAN) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE)
 
@@ -144,7 +149,8 @@ $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
 	@echo "== stq_slice: abstract"
 	@env $(stq_slice_SETTINGS) CORNER=ss $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ss.log flow/abstract.tcl
 	@env $(stq_slice_SETTINGS) CORNER=ff $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ff.log flow/abstract.tcl
-$(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib: $(BUILD)/stq_slice/stq_slice.lef
+	@env $(stq_slice_SETTINGS) CORNER=tt $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_tt.log flow/abstract.tcl
+$(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)/stq_slice/stq_slice_tt.lib: $(BUILD)/stq_slice/stq_slice.lef
 
 .DELETE_ON_ERROR:
 

@@ -15,6 +15,59 @@ sdc = ["constraints/stq_slice_func.sdc"]
 name = "scan"
 sdc = ["constraints/stq_slice_scan.sdc"]
 
+# Port budgets of the slice, derived from the top's registers beside its edges
+# (see the functional SDC): 30% of the period where the far side is a top
+# register, 50% where it is top logic, and the ring split between neighbours.
+[[timing.port]]
+name = ["db_valid", "db_data*", "post_valid", "post_index*", "post_data*", "core_rst_n", "desc_ready", "cevt_valid", "cevt_status*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["crec_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["db_ready", "post_ready", "post_done", "crec_valid", "crec_data*", "cevt_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["desc_valid", "desc_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["ring_rst_n", "scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# scan shift: the top's 2.0 ns and 0.5 ns of top wiring
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

@@ -31,7 +31,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "stq_slice"
 lef = "build/stq_slice/stq_slice.lef"
 gds = "build/stq_slice/final.gds"
-lib = { slow = "build/stq_slice/stq_slice_ss.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
+lib = { slow = "build/stq_slice/stq_slice_ss.lib", typical = "build/stq_slice/stq_slice_tt.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
