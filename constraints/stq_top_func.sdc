@@ -32,11 +32,15 @@ set_input_delay -min 0 {*}$ring_outside [get_ports ring_in*]
 set_output_delay -max 1600 {*}$ring_outside [get_ports ring_out*]
 set_output_delay -min 0 {*}$ring_outside [get_ports ring_out*]
 
-# west, scan ports, which nothing samples outside shift and so get no outside budget
-set_input_delay 0 {*}$core_outside [get_ports $core_scan_in]
-set_output_delay 0 {*}$core_outside [get_ports $core_scan_out]
-set_input_delay 0 {*}$ring_outside [get_ports $ring_scan_in]
-set_output_delay 0 {*}$ring_outside [get_ports $ring_scan_out]
+# west, scan ports, which nothing samples outside shift: the west interface's budget
+set_input_delay -max 445 {*}$core_outside [get_ports $core_scan_in]
+set_input_delay -min 0 {*}$core_outside [get_ports $core_scan_in]
+set_output_delay -max 445 {*}$core_outside [get_ports $core_scan_out]
+set_output_delay -min 0 {*}$core_outside [get_ports $core_scan_out]
+set_input_delay -max 445 {*}$ring_outside [get_ports $ring_scan_in]
+set_input_delay -min 0 {*}$ring_outside [get_ports $ring_scan_in]
+set_output_delay -max 445 {*}$ring_outside [get_ports $ring_scan_out]
+set_output_delay -min 0 {*}$ring_outside [get_ports $ring_scan_out]
 
 # east, descriptor lanes
 set_input_delay -max 555 {*}$core_outside [get_ports desc*_ready]

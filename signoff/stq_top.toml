@@ -15,6 +15,14 @@ sdc = ["constraints/stq_top_func.sdc"]
 name = "scan"
 sdc = ["constraints/stq_top_scan.sdc"]
 
+# Scan ports in the functional mode: scan_en is held at 0, so nothing samples them
+# outside shift, and they take the west interface's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
