@@ -16,6 +16,11 @@ foreach module $::env(BLACKBOX_MODULES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
+# Keep the flops behind wires marked keep (one reset register per slice), which
+# would otherwise merge into one
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff t:\$dff %i
+
 # Flatten and optimize the level
 synth -top $level -flatten -noabc
 opt -purge

@@ -57,7 +57,13 @@ module stq_slice_track
 
   assign track_empty = track_count == 6'd0;
   assign track_count_next = track_count + {5'd0, track_push} - {5'd0, track_pop};
-  assign track_full_next = track_count_next == 6'(TRACK_ENTRIES);
+
+  // Judge fullness without this cycle's pop, so that crec_ready stays off the path to
+  // desc_valid. A pop in the same cycle only delays a request descriptor by one cycle.
+  logic [5:0] track_count_pushed;
+
+  assign track_count_pushed = track_count + {5'd0, track_push};
+  assign track_full_next = track_count_pushed == 6'(TRACK_ENTRIES);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

@@ -80,15 +80,24 @@ module stq_top
   assign ring_rst = ~ring_rst_sync_n;
 
   // Register each slice's resets
+  // Each copy is kept apart, because it is placed beside its own slice.
   logic [SLICES-1:0] slice_core_rst_n;
   logic [SLICES-1:0] slice_ring_rst_n;
 
-  always_ff @(posedge core_clk) begin
-    slice_core_rst_n <= {SLICES{core_rst_sync_n}};
-  end
+  for (genvar index = 0; index < SLICES; index++) begin : g_slice_reset
+    (* keep *) logic core_copy;
+    (* keep *) logic ring_copy;
 
-  always_ff @(posedge ring_clk) begin
-    slice_ring_rst_n <= {SLICES{ring_rst_sync_n}};
+    always_ff @(posedge core_clk) begin
+      core_copy <= core_rst_sync_n;
+    end
+
+    always_ff @(posedge ring_clk) begin
+      ring_copy <= ring_rst_sync_n;
+    end
+
+    assign slice_core_rst_n[index] = core_copy;
+    assign slice_ring_rst_n[index] = ring_copy;
   end
 
   // Connect the slice ports
