@@ -36,7 +36,7 @@ ci: ci-model ci-slice-function ci-top-function ci-flow
 
 ci-model:
 	@echo "ci: reference model tests"
-	@cd model && python3 -m pytest -q
+	@cd model && /usr/bin/python3 -m pytest -q
 
 ci-slice-function:
 	@signoff run signoff/stq_slice.toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/slice_function -j 3

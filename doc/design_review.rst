@@ -5,8 +5,9 @@ The plan was reviewed before design work began, by working concrete cases throug
 from the requirements and the plan alone. Each row gives a case that failed, its
 severity, the fix now in the specification or the reason for none, and the bench run or
 check that covers it. Rows 1 to 8 come from the first review. Rows 9 to 14 come from a
-second review of the same plan. A later change to the architecture is reviewed the same
-way, and its findings are added from row 15 on.
+second review of the same plan. Rows 15 and 16 were found by the protocol models, which
+fail on the plan as written. A later change to the architecture is reviewed the same
+way, and its findings are added from row 17 on.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -37,7 +38,7 @@ way, and its findings are added from row 15 on.
      - serious
      - The B of a post follows its pool write, and a doorbell taken after a post's W
        beat sends the posted descriptor. The arbitration rule is that of row 10.
-     - ``posts``
+     - ``post_race``
    * - 3
      - A core reset in mid-burst makes the slave forget the burst and pair the host's
        next AW with the old burst's remaining beats. The tracking FIFO is cleared while
@@ -57,7 +58,7 @@ way, and its findings are added from row 15 on.
      - ``flag_base`` and every register that the core uses are core-domain registers,
        written through the handshake with all bits committed at once. Ring nodes hold
        staging words only.
-     - ``ring_reset`` and ``ring`` (writes and a reset during full-rate completions,
+     - ``ring`` (the base rewritten and a ring reset during full-rate completions,
        every address wholly old or new), and the crossing check of sign-off
    * - 5
      - A parking entry gated by its insert enable cannot be freed, because the write of
@@ -66,7 +67,7 @@ way, and its findings are added from row 15 on.
      - serious
      - Payload registers are gated by their load enable, valid and state flops are not,
        and the synchronous reset is ORed into every gate enable.
-     - ``ordering`` (24 out-of-order pairs on one slice, no drops), and the four-state
+     - ``parking`` (24 out-of-order pairs on one slice, no drops), and the four-state
        reset simulation
    * - 6
      - At about 1.3 to 1.6 W/mm\ :sup:`2`, with one source per bump and each rail's
@@ -85,14 +86,15 @@ way, and its findings are added from row 15 on.
      - moderate
      - A descriptor is written only when all 16 strobe bytes are set and skipped when
        none is. Any other pattern gives SLVERR and is counted.
-     - ``posts`` and ``errors`` (partial and sparse strobes, sent descriptors and B
-       checked)
+     - ``post_race`` and ``errors`` (partial and sparse strobes, sent descriptors and
+       B checked)
    * - 8
      - The aspect ratio was applied to the core. A core of 142 x 89 um with 1.7 um
        margins gives an outline of 145.4 x 92.4 um, a ratio of 1.57.
      - moderate
-     - The outline is 1.6:1 (about 146.3 x 91.5 um, core 142.9 x 88.1 um), recomputed
-       from the first synthesis.
+     - The outline is 1.6:1, with the margins rounded to the site grid. The first
+       synthesis at 16 parking entries gave 141.696 x 88.560 um (core 138.240 x
+       84.780 um), and the flow recomputes it from every synthesis.
      - floorplan check in CI on the placed slice (outline ratio and utilization)
    * - 9
      - Stream X has the ring 16 to 21 and chains of 4. The second doorbell should send
@@ -102,7 +104,8 @@ way, and its findings are added from row 15 on.
      - serious
      - Each release-queue entry carries the ring's first and last index, and the read
        index wraps from last to first.
-     - ``ordering`` (a chain that crosses the end of its ring)
+     - ``parking`` (a chain that crosses the end of its ring), and the reference
+       model's ring cases
    * - 10
      - Four posts to alternate banks back up behind a chain that reads every cycle.
        Each loses once and waits, so the last post is written one cycle after a
@@ -111,17 +114,21 @@ way, and its findings are added from row 15 on.
      - A post takes its bank in the cycle it reaches the pool and a conflicting read
        stalls one cycle, so posts never queue. The post path is no longer than the
        doorbell path to the pool.
-     - ``posts`` (backed-up posts, then a doorbell for the last one), and an assertion
-       that no post waits
+     - ``post_race`` (backed-up posts, then a doorbell for the last one), and the
+       read unit's assertion that no read issues against a post to its bank
    * - 11
      - X expects 1 and has 2 parked. Doorbell 1 and a setup of X arrive back to back.
        The search takes 2 out for re-injection in the cycle of the setup, so the purge
        misses it. 2 is parked again, and when the new run rings 1, the old 2 sends
        chain 2 before the GPU rang it, and the real 2 is dropped as late.
      - serious
-     - A setup also cancels its stream's doorbells taken out for re-injection. The
-       pipeline model includes setups, purges and cancels.
-     - ``races``, and the pipeline model of ``make model``
+     - Nothing can come between a doorbell and its re-injected successor. A doorbell
+       that may release a parked successor holds admission until the successor has
+       entered, so the old 2 is released before the setup takes effect. The pipeline
+       model includes setups and purges.
+     - ``parking`` (doorbell 1 and a setup back to back while 2 is parked), the runs
+       ``no_cancel`` and ``cancel_input`` of ``make model`` as expected
+       counterexamples, and the reference model
    * - 12
      - The ring master sends a header in the first ring cycle after ring reset while the
        nodes are still in reset. The word is lost, and a later DATA word can be taken
@@ -131,7 +138,8 @@ way, and its findings are added from row 15 on.
      - Nodes send BUSY in reset and accept headers only after they have seen IDLE. The
        master waits for IDLE on ``ring_out`` before its first header, and the word
        after a header is always DATA.
-     - ``ring_reset`` (a header in the first ring cycle after the reset)
+     - ``ring`` (a ring reset alone under traffic, then the first access), and the
+       reference model's ring cases
    * - 13
      - Three streams of a slice overflow the parking buffer in consecutive cycles. If
        the lost-stream register holds one stream number, the host repairs one and the
@@ -151,6 +159,32 @@ way, and its findings are added from row 15 on.
        is checked again with the sum kept at 2.4%.
      - IR check of sign-off on the slice with sources at the crossings, and the
        per-instance IR report at 1.25 times
+   * - 15
+     - The plan's forward registers hold the counter word as the compare stage
+       computed it. Fill the parking buffer with early doorbells of other streams, set
+       X up at 0 and park 1 of X as the last entry. Ring 2 and 0 of X back to back. 2 is
+       a full drop and sets the lost bit of X at the result stage, but 0 is compared in
+       the same cycle against a forward register that still holds lost = 0, so the
+       chain of 0 is released on a lost stream.
+     - serious
+     - The forward registers carry the counter word as written at the result stage,
+       including the lost bit of a full drop. Expect ``FULL_DROPS`` = 1,
+       ``LOST_DROPS`` = 1, the lost bit of X set and no chain of X.
+     - runs ``plan_as_written`` and ``no_lost_forward`` of ``make model`` as expected
+       counterexamples, run ``pipeline`` passing, and ``overflow``
+   * - 16
+     - The plan's doorbell taken out for re-injection enters the input stage without
+       a release-queue credit. With the lane stalled, set X up at 0 and ring 0, 2 and 1
+       of X back to back, then in-sequence doorbells of other streams. The credit rule
+       admitted every FIFO entry, but the re-injected 2 was not counted, so its release
+       is pushed into a full release queue and a chain is lost.
+     - serious
+     - A re-injected doorbell keeps a release-queue credit. It waits in the
+       re-injection register until the credit rule admits it, and no FIFO entry is
+       admitted ahead of it. Expect every chain in release order, 2 of X directly
+       after 1 of X, and none lost.
+     - runs ``plan_as_written`` and ``no_credit`` of ``make model`` as expected
+       counterexamples, run ``pipeline`` passing, ``parking`` and ``backpressure``
 
 Cases that held
 ---------------

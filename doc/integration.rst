@@ -78,7 +78,10 @@ order.
 
 The host slave ``s_axi`` is write-only. It has no AR or R channel, so the interconnect
 must answer any read of its window itself. The slave takes a 16-bit address and a 4-bit
-ID, and ignores AWLOCK, AWCACHE, AWPROT and AWQOS.
+ID, and ignores AWLOCK, AWCACHE, AWPROT and AWQOS. It takes the burst length from AWLEN
+and does not check WLAST, so the interconnect must deliver well-formed bursts. A W beat
+is taken only two cycles after its AW, so the host path must issue AW ahead of W to
+write one beat a cycle.
 
 Register ring
 -------------

@@ -84,7 +84,7 @@ stable until ready is seen high at a rising edge.
    * - ``s_axi_wlast``
      - in
      - 1
-     - last beat of the burst
+     - last beat of the burst, not read (the burst length comes from ``s_axi_awlen``)
    * - ``s_axi_bvalid``, ``s_axi_bready``
      - out, in
      - 1
@@ -185,6 +185,9 @@ and the interconnect ties these signals as the integration notes give.
    * - completion events
      - ``cevt_*``
      - 0.500 ns
+   * - scan ports in functional mode
+     - ``scan_in``, ``scan_out``
+     - 0.445 ns
    * - every port in scan mode
      - all
      - 2.0 ns at 10 ns
@@ -193,7 +196,8 @@ Slice ports
 -----------
 
 Every slice port is registered inside the slice. Both resets are synchronous inputs at
-this level.
+this level, and each is registered once more inside the slice, so a reset and the
+``db_ready`` that follows it act one cycle after the slice pin.
 
 .. list-table:: Slice ports
    :header-rows: 1
@@ -253,7 +257,8 @@ this level.
      - ``post_done``
      - out
      - 1
-     - one pulse per descriptor written, at the latest one cycle after the SRAM write
+     - one pulse per descriptor, two cycles after its ``post_valid`` is taken (the
+       pool is written in the cycle between)
    * - west
      - ``crec_valid``, ``crec_ready``
      - out, in
@@ -283,14 +288,15 @@ this level.
      - ``cevt_valid``, ``cevt_ready``
      - in, out
      - 1
-     - completion event handshake
+     - completion event handshake, one event held and one spare
    * - east
      - ``cevt_status``
      - in
      - 30
      - completion status
 
-``post_ready`` is 1 except during a core reset and the counter walk.
+``post_ready`` is 1 except during a core reset and the counter walk. ``cevt_ready`` is
+low while the spare event register is occupied.
 
 .. list-table:: Doorbell FIFO entry (``db_data``)
    :header-rows: 1
@@ -326,7 +332,7 @@ Host window
      - stream table: the setup entry of stream ``s`` is the 64-bit word at
        ``0x2000 + 8 s``
    * - 0x4000 to 0x7FFF
-     - unmapped
+     - unmapped (DECERR)
    * - 0x8000 to 0xFFFF
      - descriptor pools: descriptor ``d`` (0 to 511) of slice ``p`` is the 16-byte word
        at ``0x8000 + 0x2000 p + 16 d``
@@ -409,30 +415,45 @@ The pool has no write mask, so a descriptor is only ever written whole.
 Bursts and responses
 ~~~~~~~~~~~~~~~~~~~~
 
+The burst length is taken from ``s_axi_awlen``. ``s_axi_wlast`` is not read, so a
+burst whose WLAST does not match its length is not detected.
+
 Only INCR bursts with ``s_axi_awsize`` up to 5 are served. Any other burst (FIXED,
-WRAP, the reserved type 11, or a size above 5, which exceeds the 256-bit bus) is
-refused. Every beat of a refused burst is taken and nothing is written,
-``BURST_ERRORS`` counts the burst once and no strobes are checked. Every beat is judged
-by the start address, so a refused burst that starts in the unmapped range gets DECERR
-with ``DECODE_ERRORS`` counting each beat, and any other refused burst gets SLVERR.
+WRAP, the reserved type 11, or INCR with a size above 5, which exceeds the 256-bit bus)
+is refused. Every beat of a refused burst is taken and decoded at the start address,
+nothing is written, no strobes are checked and ``BURST_ERRORS`` counts the burst once.
 
-The slave returns one B per burst, in burst order for all IDs together, with
-``s_axi_bid`` equal to the burst's ``s_axi_awid``. For a served burst ``s_axi_bresp``
-is:
+Any beat whose address lies in the unmapped range gives DECERR, and ``DECODE_ERRORS``
+counts it, whatever its strobes and whatever the burst type. A refused burst that
+starts in the unmapped range therefore counts every one of its beats. The slave returns
+one B per burst with ``s_axi_bid`` equal to the burst's ``s_axi_awid``, and
+``s_axi_bresp`` is:
 
-#. DECERR if any beat lies in the unmapped range (``DECODE_ERRORS`` counts each such
-   beat, whatever its strobes, and nothing of the beat is written)
-#. otherwise SLVERR if any lane or half had a bad strobe pattern
+#. DECERR if any beat lay in the unmapped range
+#. otherwise SLVERR if the burst was refused or any lane or half had a bad strobe
+   pattern
 #. otherwise OKAY
 
-The B of a burst that writes descriptors is returned only after all of its descriptors
-are in the pool. The B of a burst of doorbells or setups can be returned once its last
-beat is taken, and says nothing about whether they have been matched.
+B responses are returned in burst order for all IDs together. The B of a burst waits
+until the descriptors of its own posts and of every earlier burst are in their pools
+(``post_done`` of each). A burst without posts, with nothing ahead of it, has
+``s_axi_bvalid`` high 4 cycles after its last W beat was taken, and says nothing about
+whether its doorbells or setups have been matched. ``s_axi_bid`` and ``s_axi_bresp``
+keep their last values while ``s_axi_bvalid`` is low. At most 8 bursts can lie
+between the acceptance of their AW and the acceptance of their B, and
+``s_axi_awready`` is low while 8 are open.
 
-The slave may hold ``s_axi_wready`` low until it has taken the burst's AW. Doorbell
-and setup beats are taken one a cycle when nothing backs up. A beat that carries two
-descriptors holds ``s_axi_wready`` low in the next cycle, because posts enter a slice
-one a cycle.
+The slave queues up to 4 AW requests. A W beat is taken only if the AW of its burst
+was taken at least 2 cycles earlier, so beats reach full rate only when you issue AW
+ahead of W. A host that waits for both handshakes of one burst before it starts the
+next gets about one burst every 3 cycles. A W beat presented before its AW holds
+``s_axi_wready`` low until the AW has been taken, and this never deadlocks.
+
+Doorbell and setup beats are taken one a cycle when nothing backs up.
+``s_axi_wready`` is also low while any skid FIFO lacks room. Posts enter a slice one a
+cycle, so a beat that carries two descriptors and is taken in cycle ``t`` keeps any beat
+from being taken in cycle ``t+2``. A post reaches the post port of its slice at least
+one cycle before the FIFO entry of any beat taken after it reaches the slice.
 
 Stream state
 ------------
@@ -483,23 +504,26 @@ let ``d = (q - e) mod 2^24``.
 
 #. Setup. The entry becomes {expected, first, last, length minus one, enable} from the
    setup word, the pointer becomes first and the lost bit is cleared. Every parked
-   entry of the stream is purged, and a parked doorbell of the stream that has already
-   been taken out for re-injection is cancelled, without a count. A setup is applied
-   whatever the slice's ``ENABLE``.
+   entry of the stream is purged. A setup is applied whatever the slice's ``ENABLE``.
 #. Doorbell on a stream that is not enabled, or in a slice whose ``ENABLE`` is 0. It is
    dropped and ``DISABLED_DROPS`` counts it.
 #. Doorbell on a lost stream. It is dropped and ``LOST_DROPS`` counts it.
 #. ``d = 0`` (in sequence). The chain of ``length`` descriptors that starts at the
    pointer is released, the pointer moves to the index after the chain's last, and
    the expected sequence becomes ``e + 1``. If a parked entry holds the stream and the
-   new expected number, it is taken out and handled as the next doorbell of that
-   stream, ahead of any later FIFO entry of the stream (re-injection).
+   new expected number, it is taken out and judged as the next doorbell
+   (re-injection), immediately after the doorbell that released it and ahead of every
+   later FIFO entry of any stream. The parking buffer is searched only here.
 #. ``0 < d < 2^23`` (early). The doorbell is parked. If the same {stream, sequence}
    is parked already, it is dropped instead and ``DUP_DROPS`` counts it. If all
-   ``PARK_ENTRIES`` (16) entries are in use, it is dropped, ``FULL_DROPS`` counts it,
+   ``PARK_ENTRIES`` (24) entries are in use, it is dropped, ``FULL_DROPS`` counts it,
    the stream's lost bit is set and every parked entry of the stream is purged.
 #. ``d >= 2^23`` (late, which includes a second doorbell with a number already used).
    It is dropped and ``LATE_DROPS`` counts it.
+
+A purged entry is counted nowhere. ``FULL_DROPS`` counts only the arriving doorbell,
+and the lost bit is the report of the purge. The slice's ``ENABLE`` is sampled when
+the doorbell is compared with its counter entry, and clearing it purges nothing.
 
 Within a chain, the index after ``i`` is ``first`` when ``i`` equals ``last``, and
 ``(i + 1) mod 512`` otherwise. The host must write ``first <= last`` and a length no
@@ -529,16 +553,16 @@ Descriptor lanes
 ----------------
 
 A slice sends the chains of its released doorbells in release order on its own lane,
-and the descriptors of one chain back to back. The chains of one stream therefore
-leave in sequence order. Chains of different streams leave in the order of their
-doorbells in the skid FIFO, except that a re-injected doorbell can be released before
-or after entries of other streams that the FIFO delivered after the doorbell that
-released it. That order is free, and a bench compares each lane stream by stream.
+and the descriptors of one chain back to back. Chains leave in the order of their
+doorbells in the skid FIFO, and the chain of a re-injected doorbell follows directly
+after the chain of the doorbell that released it. The chains of one stream therefore
+leave in sequence order.
 
 Bit 127 of a descriptor is its completion request. When such a descriptor is sent, the
 slice pushes {local stream, sequence of the doorbell that released it} into its
 32-entry tracking FIFO. While the tracking FIFO is full, a descriptor with bit 127 set
-is not offered, and the lane waits.
+is not offered, and the lane waits. Fullness is judged before the pop of the same
+cycle, so an event that frees a place lets the descriptor go one cycle later.
 
 Completions
 -----------
@@ -556,14 +580,17 @@ Completions
    * - 63:32
      - reserved, ignored
 
-Events are taken in order, at most one a cycle. Each event pops the oldest tracking
-entry of its slice, which sends the record {status, local stream, sequence} to the
-completion engine. An event for a slice whose tracking FIFO is empty is dropped and
-counted in that slice's ``UNEXPECTED_EVENTS``. ``cevt_ready`` is low while the slice
-named by the waiting event cannot take it, and the events behind it wait too.
+Events are taken in order, at most one a cycle, into one 4-entry event queue that all
+slices share. Each event pops the oldest tracking entry of its slice, which sends the
+record {status, local stream, sequence} to the completion engine. An event for a slice
+whose tracking FIFO is empty is dropped and counted in that slice's
+``UNEXPECTED_EVENTS``. The queue is served in order, so an event for a slice that
+cannot take it holds every event behind it, including events for other slices, and
+``cevt_ready`` falls when the queue is full.
 
 The completion engine takes the records of the four slices round-robin, one a cycle,
-into a 128-entry buffer and writes one flag per record in buffer order.
+starting from the slice after the one granted last, into a 128-entry buffer and writes
+one flag per record in buffer order.
 
 .. list-table:: Flag write
    :header-rows: 1
@@ -586,11 +613,11 @@ into a 128-entry buffer and writes one flag per record in buffer order.
      - completion status
 
 The high 64 bits are the record {status[29:0], stream[9:0], sequence[23:0]}. AW and W
-of one write may be sent together or apart, and each holds until it is taken.
-``m_axi_bready`` is 1 outside reset, and a response other than OKAY is counted in
-``FLAG_ERRORS`` and not retried. With ``m_axi`` always ready, one flag write a cycle is
-sustained. ``flag_base`` must be a multiple of 16, because its low four bits are sent
-as written.
+of one write are raised in the same cycle, each holds until it is taken, and the next
+write is raised only once both have been taken. ``m_axi_bready`` is 1 outside reset,
+and a response other than OKAY is counted in ``FLAG_ERRORS`` and not retried. With
+``m_axi`` always ready, one flag write a cycle is sustained. ``flag_base`` must be a
+multiple of 16, because its low four bits are sent as written.
 
 Register ring
 -------------
@@ -634,13 +661,37 @@ the word it passes on, one ``ring_clk`` cycle each.
      - register address
 
 A node forwards every word unchanged, with three exceptions. A node in reset sends
-BUSY. A node that has not seen a word of 0x0000 since its reset forwards every word
-without acting on headers. A node that has seen one acts on every HEADER with done = 0: if the hop
-is not 0 it forwards the header with the hop less one, and if the hop is 0 it takes the
-HEADER and its DATA, sends IDLE while it performs the access, and then sends the HEADER
-with done = 1 (and error = 1 if the access failed) followed by a DATA word. The reply's
-DATA is the written data for a write, and the register's value for a read, or 0 when
-the read failed. A HEADER with done = 1 is forwarded unchanged.
+BUSY. Until it has seen a word of 0x0000 after its reset, a node forwards every word,
+headers included, without acting on it and without changing the hop. Any 0x0000 word
+counts, even a DATA word. A node that has seen one acts on every HEADER with done = 0.
+If the hop is not 0 it forwards the header with the hop less one, and the DATA word
+unchanged. If the hop is 0 it takes the HEADER and its DATA, sends IDLE while it
+performs the access, and then sends the answer HEADER {1, write, done = 1, error,
+hop = 0, address} followed by a DATA word. The answer's DATA is the written data for a
+write, even when the write failed, and the register's value for a read, or 0 when the
+read failed. A HEADER with done = 1 is forwarded unchanged, and so is its DATA word.
+
+The latency of a node is counted in ``ring_clk`` cycles from the cycle in which a word
+is on the node's ``ring_in`` to the cycle in which the node's answer is on its
+``ring_out``.
+
+.. list-table:: Node latency
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Word
+     - Latency (cycles)
+   * - forwarded word
+     - 1
+   * - staged ``FLAG_BASE`` write, or an access refused because the core is not ready
+     - 2 to the answer HEADER
+   * - access to a core-domain register
+     - 6 or 7 to the answer HEADER
+
+The answer's DATA word follows its HEADER in the next cycle. Words that reach a node
+while it holds an access, from the cycle after the taken DATA word until the answer's
+DATA word is sent, are dropped. A node has no time-out. If ``core_clk`` stops during a
+core access, the node sends IDLE for ever.
 
 The ring master must follow these rules:
 
@@ -651,14 +702,23 @@ The ring master must follow these rules:
    first HEADER.
 #. Treat a HEADER that comes back with done = 0 as an access that reached no node.
 
-An access to a core-domain register crosses to the core through a handshake. While the
-core domain is in reset or in its counter walk, the access completes at once with
-error = 1 and no effect, and so does an access that is open in the handshake when the
-core reset arrives. An unknown register address, and a write to a read-only register,
-give done = 1 and error = 1 without effect.
+The top node leaves a ring reset on the second ``ring_clk`` edge after the pin is
+sampled high, and each slice node two cycles after the top node, because the top and
+the slice each register the reset once more. With IDLE sent from the release,
+``ring_out`` shows BUSY for 7 cycles after the first edge that samples ``ring_rst_n``
+high, and IDLE after that.
+
+An access to a core-domain register crosses to the core through a handshake. The top
+node serves it once the readiness sequence of the section Resets has raised the top's
+core-ready flag, and a slice node once its own counter walk has ended. Before that, and
+during a core reset, the access completes at once with error = 1 and no effect. An
+access that is open in the handshake when the core reset arrives is abandoned and
+completes with error = 1. An unknown register address, and a write to a read-only
+register, give done = 1 and error = 1 without effect.
 
 Every counter register below holds 16 bits, saturates at 0xFFFF and is cleared by a
-write of any value. Every register is a core-domain register except the
+write of any value. A clearing write wins over an event in the same cycle, and that
+event is lost from the counter. Every register is a core-domain register except the
 ``FLAG_BASE`` staging words.
 
 .. list-table:: Top node registers (hop 0)
@@ -673,8 +733,8 @@ write of any value. Every register is a core-domain register except the
      - ``FLAG_BASE0`` to ``FLAG_BASE2``
      - RW
      - A write stores bits ``16k+15:16k`` of the new base in a ring-domain staging
-       word, without a core access, so it succeeds even while the core is in reset.
-       A read returns those bits of the committed ``flag_base``.
+       word, without a core access, so it succeeds with error = 0 even while the core
+       is in reset. A read returns those bits of the committed ``flag_base``.
    * - 0x003
      - ``FLAG_BASE3``
      - RW
@@ -696,10 +756,11 @@ write of any value. Every register is a core-domain register except the
    * - 0x007
      - ``BURST_ERRORS``
      - RW
-     - bursts that were not INCR
+     - refused bursts (not INCR, or a size above 5)
 
-``flag_base`` is 0 after a core reset. The staging words are 0 after a ring reset, so
-after a ring reset you must write all four words again before a commit.
+Addresses 0x008 to 0x1FF of the top node give error = 1. ``flag_base`` is 0 after a
+core reset. The staging words are 0 after a ring reset, so after a ring reset you must
+write all four words again before a commit.
 
 .. list-table:: Slice node registers (hops 1 to 4)
    :header-rows: 1
@@ -740,11 +801,12 @@ after a ring reset you must write all four words again before a commit.
    * - 0x007
      - ``PARK_OCCUPANCY``
      - RO
-     - parked entries, 0 to ``PARK_ENTRIES``
+     - parked entries, 0 to ``PARK_ENTRIES``, counted when read
    * - 0x010 to 0x01F
      - ``LOST0`` to ``LOST15``
      - RO
-     - bit ``b`` of ``LOSTw`` is the lost bit of local stream ``16w + b``
+     - bit ``b`` of ``LOSTw`` is the lost bit of local stream ``16w + b``, cleared by
+       a core reset and by that stream's setup
 
 Resets
 ------
@@ -766,7 +828,8 @@ core ports are lost in a core reset, and the parties on those ports are reset wi
      - ``s_axi_bvalid`` low
      - not affected
    * - ``m_axi``
-     - ``m_axi_awvalid`` and ``m_axi_wvalid`` low, ``m_axi_bready`` low
+     - ``m_axi_awvalid`` and ``m_axi_wvalid`` low, ``m_axi_bready`` low in reset and
+       1 from the cycle after the release
      - not affected
    * - ``desc0`` to ``desc3``
      - ``descN_valid`` low
@@ -779,8 +842,13 @@ core ports are lost in a core reset, and the parties on those ports are reset wi
      - ``ring_out`` sends BUSY, ``ring_in`` is ignored
 
 The counter walk takes 128 core cycles after the reset is released in the slices.
-``s_axi_awready``, ``s_axi_wready`` and ``cevt_ready`` stay low until every slice has
-finished it.
+Each slice raises ``db_ready`` when its walk has ended, and the top keeps a sticky bit
+per slice that records it. The top's core-ready flag rises in the cycle after the last
+of these bits is set, and ``s_axi_awready``, ``s_axi_wready`` and ``cevt_ready`` rise
+one cycle after that. The readies are first high 135 ``core_clk`` cycles after the edge
+that first samples ``core_rst_n`` high. The second synchronizer flop and the reset
+registers in the top and in the slice take one cycle each, the walk 128, and
+``db_ready``, the sticky bit, the core-ready flag and the readies one each.
 
 .. list-table:: State after each reset
    :header-rows: 1
@@ -836,9 +904,9 @@ Where requests meet
        entry.
    * - setup against a re-injection of the same stream
      - When a setup follows close behind a doorbell that releases a chain, the
-       parked doorbell for the next number is either re-injected and released before
-       the setup takes effect or cancelled by the setup without a count (order free).
-       It is never judged after the setup.
+       parked doorbell for the next number is re-injected and judged before the setup
+       takes effect, because nothing can come between a doorbell and its re-injected
+       successor. It is never judged after the setup.
    * - back-to-back doorbells of one stream
      - Each sees the counter as updated by the one before, as if they were spaced.
    * - two doorbells with one sequence number
@@ -851,9 +919,10 @@ Where requests meet
      - Dropped, ``LATE_DROPS`` + 1, with no other effect.
    * - parking overflow
      - The early doorbell that finds the buffer full is dropped, ``FULL_DROPS`` + 1,
-       the stream's lost bit is set and its parked entries are purged, which lowers
-       ``PARK_OCCUPANCY``. Other streams keep their entries. Every later doorbell of
-       the stream is dropped with ``LOST_DROPS`` + 1 until its setup.
+       the stream's lost bit is set and its parked entries are purged without a
+       count, which lowers ``PARK_OCCUPANCY``. Other streams keep their entries. Every
+       later doorbell of the stream is dropped with ``LOST_DROPS`` + 1 until its
+       setup.
    * - several lost streams
      - Each stream that overflows gets its own lost bit, and all of them can be read
        in ``LOST0`` to ``LOST15`` at once. Each bit stays set until that stream's
@@ -864,23 +933,35 @@ Where requests meet
        SLVERR with ``STRB_ERRORS`` + 1 for each such lane or half. The rest of the
        beat is used.
    * - unmapped addresses
-     - The beat writes nothing, ``DECODE_ERRORS`` + 1 per beat, and the burst gets
-       DECERR. Other beats of the burst are used.
+     - The beat writes nothing, ``DECODE_ERRORS`` + 1 per beat whatever its strobes,
+       and the burst gets DECERR. Other beats of the burst are used.
    * - FIXED, WRAP, reserved and oversized bursts
-     - Every beat is taken, nothing is written, ``BURST_ERRORS`` + 1. The response is
-       DECERR (with ``DECODE_ERRORS`` + 1 per beat) when the burst starts in the
-       unmapped range, and SLVERR otherwise.
+     - Every beat is taken and decoded at the start address, nothing is written,
+       ``BURST_ERRORS`` + 1. The response is DECERR (with ``DECODE_ERRORS`` + 1 per
+       beat) when the burst starts in the unmapped range, and SLVERR otherwise.
+   * - WLAST that does not match ``s_axi_awlen``
+     - Not detected. The burst ends after ``s_axi_awlen`` + 1 beats.
+   * - W beat before its AW
+     - ``s_axi_wready`` stays low until the AW has been taken, without deadlock.
    * - ``ENABLE`` written while doorbells are in flight
      - Each doorbell already in the block may be judged with the old or the new value
        (order free). Doorbells that reach the slice after the write completed see the
        new value.
+   * - ``ENABLE`` cleared over parked entries
+     - The parked entries stay. A doorbell dropped while ``ENABLE`` is 0 must be rung
+       again, or its stream set up again, before its parked successors can leave.
    * - flag_base written during flag writes
      - Every ``m_axi_awaddr`` is formed from the wholly old or the wholly new base,
        never a mixture.
    * - a counter register read during traffic
      - The value is one that the counter held while the access was open.
+   * - a counter register cleared during traffic
+     - The clear wins over an event in the same cycle, and that event is not counted.
    * - event for a slice with an empty tracking FIFO
      - Dropped, ``UNEXPECTED_EVENTS`` + 1 in that slice, no flag write.
+   * - event for a slice that cannot take it
+     - The event waits at the head of the shared event queue, and every event behind
+       it waits too, whatever its slice.
    * - records of different slices
      - Taken round-robin, so their flag writes are interleaved in a free order. The
        flags of one slice, and so of one stream, are written in event order.
@@ -888,6 +969,15 @@ Where requests meet
      - Completes at once with error = 1 and no effect, and a read returns 0. This
        holds until the counter walk has ended and the ring side has seen the core
        ready.
+   * - ring write open when a core reset arrives
+     - Completes with error = 1. If the core is ready again within about 3
+       ``ring_clk`` cycles, the abandoned write can still be performed. A core reset
+       always keeps the core not ready for longer, through the 128-cycle walk.
+   * - a second access sent while a node holds one
+     - Words that reach the node holding the first access are dropped. The second
+       access is then lost, or performed by a node ahead of it with its answer lost.
+   * - ``core_clk`` stopped during a core access
+     - No answer comes, and the node sends IDLE.
    * - ring access right after a ring reset
      - ``ring_out`` shows BUSY until every node has left reset and the master's IDLE
        has passed through. A HEADER sent before that has no effect. It is lost in a

@@ -35,7 +35,7 @@ quantity                    design          models
 sequence number             24 bits         3 bits (modulo 8)
 early doorbell              0 < d < 2^23    0 < d < 4
 late doorbell               d >= 2^23       d >= 4
-parking entries             16              2
+parking entries             24              2
 release queue entries       8               3 (pipeline model)
 streams                     256 per slice   2
 numbers rung per setup      any             3 (window from the setup's number)
@@ -181,7 +181,7 @@ Lost bit not forwarded (``plan_as_written``, ``no_lost_forward``)
    then rings 2 and 0 of X back to back. Doorbell 2 is a full drop, which sets
    the lost bit of X at the result stage. Doorbell 0 is compared in the same
    cycle against F1, which still holds lost = 0, and the chain of 0 is released.
-   On the bench, fill 15 parking entries with early doorbells of Y, set X up at 0
+   On the bench, fill 23 parking entries with early doorbells of Y, set X up at 0
    and ring 1 of X (the buffer is now full). Then ring 2 and 0 of X back to back.
    Expect FULL_DROPS = 1, LOST_DROPS = 1, the LOST bit of X set and no chain of X
    released.
@@ -268,6 +268,12 @@ specification.
    again, before its parked successors can leave.
 9. The parking buffer is searched only after an in-sequence release, for
    {stream, new expected}.
+
+The slice meets rules 4 and 5 in a narrower way. A doorbell that may release a parked
+successor holds admission of new entries until the successor has entered, so no entry
+is processed between the two and a setup never meets a taken-out doorbell. This is one
+of the schedules that the pipeline model allows, with the input and compare stages
+empty behind the releasing doorbell.
 
 What the models leave out
 -------------------------

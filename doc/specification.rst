@@ -27,23 +27,26 @@ engine and the first node of the register ring.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (first synthesis)
      - SRAMs
    * - slice
      - ``stq_slice``
      - ``u_slice0`` (north) to ``u_slice3`` (south)
-     - 24,000
+     - 15,486
      - 2 x ``fakeregfile_128x64`` (stream counters), 2 x ``fakeram_256x128``
        (descriptor pool)
    * - top
      - ``stq_top``
      - one
-     - 14,000
+     - 12,454
      - 4 x ``fakeregfile_64x64`` (doorbell skid FIFOs), 1 x ``fakeregfile_128x64``
        (completion buffer)
 
-As placed, the block holds about 110,000 cells and 21 SRAMs, of which about 38,000
-cells are unique. The sign-off levels carry the same names as the modules.
+The cell counts come from the first synthesis (runs/synthesis.rst), the slice at
+``PARK_ENTRIES`` = 24. The plan estimated 24,000 cells for the slice and 14,000 for
+the top. The top count was taken before the egress lanes gained their skid registers,
+which add about 2,300 cells. The block holds about 75,000 cells and 21 SRAMs, of which
+about 28,000 cells are unique. The sign-off levels carry the same names as the modules.
 
 Data flow
 ---------
@@ -78,49 +81,70 @@ Slice units
      - Function
    * - input stage
      - Registers every west port (``db_*``, ``post_*``, ``crec_*`` handshake) at the
-       edge.
+       edge and registers both resets once more. ``db_ready`` is a flop, and one
+       skid entry catches the doorbell that arrives behind it. The re-injection
+       register sits here too. A FIFO entry is admitted to the input register
+       (stage 5) only under the credit rule below.
    * - matcher
      - Reads the counter entry (bank = local stream bit 0, address = local stream
-       bits 7 to 1), forwards the last two updates over the SRAM read data, compares
-       the sequence number, updates the expected sequence and the ring pointer, and
-       writes the entry back. Early doorbells go to the parking buffer, and late ones
-       are dropped and counted. After each in-sequence update the parking buffer is
-       searched for {stream, new expected}, and a hit is re-injected ahead of later
-       FIFO entries of that stream.
+       bits 7 to 1), forwards the last two results over the SRAM read data, compares
+       the sequence number at stage 6, and resolves the decision at stage 7. The
+       entry is written back only on a setup, a release or a full drop. The slice's
+       ``ENABLE`` is sampled at stage 6.
    * - parking buffer
-     - ``PARK_ENTRIES`` entries (16), associative on {local stream, sequence}. It never
+     - ``PARK_ENTRIES`` entries (24), associative on {local stream, sequence}. It never
        stalls the matcher, because a stalled early doorbell can block the in-sequence
        doorbell behind it. A full buffer drops the early doorbell, sets the stream's
        lost bit and purges the stream's parked entries. An insert whose key is already
-       parked is dropped as a duplicate.
+       parked is dropped as a duplicate. ``PARK_OCCUPANCY`` is a count of the valid
+       entries made when it is read.
    * - lost bits
      - One sticky bit per local stream, held in the counter entry and mirrored in 256
-       flops that the ring reads as ``LOST0`` to ``LOST15``. A setup clears the bit.
+       flops that the ring reads as ``LOST0`` to ``LOST15``. A core reset and the
+       stream's setup clear the bit.
    * - release queue
-     - 8 entries of {stream, sequence, pointer, length, first, last}. A full queue
-       stalls the matcher.
+     - 8 entries of {stream, sequence, pointer, length, first, last}. The credit rule
+       keeps it from filling, so the matcher never stalls between stages.
    * - descriptor read
-     - Reads one descriptor a cycle. The bank is bit 0 of the descriptor index, so a
-       chain alternates banks. The next index after ``last`` is ``first``, so a chain
-       that crosses the end of its ring wraps inside it.
+     - Reads one descriptor a cycle, taking the current chain first, then the queue
+       head, then the stage-7 result through the bypass while the queue is empty. A
+       read issues only while fewer than 4 descriptors are outstanding in the output
+       registers and no post uses its bank in that cycle. The bank is bit 0 of the
+       descriptor index, so a chain alternates banks. The next index after ``last``
+       is ``first``, so a chain that crosses the end of its ring wraps inside it.
    * - post arbiter
-     - A post takes its pool bank in the cycle it arrives, and a descriptor read of the
-       same bank in that cycle stalls for one cycle. Posts never queue.
+     - A post writes its bank one cycle after ``post_valid`` is taken and always has
+       priority over a read of that bank, so posts never queue. ``post_done`` pulses
+       one cycle after the write.
    * - output
-     - ``desc_*`` valid/ready lane with a skid register. A descriptor whose completion
-       request bit is set is held while the tracking FIFO is full.
+     - Three descriptor registers (stage 9) and the output register (stage 10) on the
+       ``desc_*`` lane. ``desc_valid`` is held low for a descriptor whose completion
+       request bit is set while the tracking FIFO is full, judged without the pop of
+       the same cycle, which keeps ``crec_ready`` off the path to ``desc_valid``.
    * - completion tracking
      - 32-entry FIFO of {local stream, sequence}, pushed for every sent descriptor that
-       requests a completion. Each event for the slice pops one entry and sends a
-       completion record west on ``crec_*``.
+       requests a completion. Events are held in a head register and one spare, and
+       ``cevt_ready`` is low while the spare is occupied. Each event pops one entry
+       and sends a completion record west on ``crec_*``.
    * - ring node
      - ``ring_clk`` stage of the register ring with a handshake to the slice's
        core-domain registers (drop counters, parking occupancy, lost bits, enable).
+       A register write wins over a counter event in the same cycle.
 
-A setup purges every parked entry of its stream and cancels any parked doorbell of the
-stream that a search has already taken out for re-injection. Without the cancel, a
-doorbell taken out in the cycle of the setup would be compared after it, parked again
-and later released before the GPU had rung it in the new run.
+Credit rule. An entry is admitted to the input stage only while the release-queue
+count plus the valid entries in stages 5, 6 and 7 is less than 8. Every entry that
+can release a chain therefore owns a place in the release queue before it is
+compared, and a re-injected doorbell is admitted under the same rule.
+
+Re-injection by prediction. A doorbell in the input stage predicts a possible hit by
+comparing its stream and the low 4 bits of its sequence number plus one against the
+parked entries and the two doorbells ahead of it that may still park. A predicted
+doorbell holds admission of new entries while it is in stages 5, 6 and 7, and the
+re-injection register holds the taken-out doorbell after that until the credit rule
+admits it. Nothing can therefore come between a doorbell and its re-injected
+successor, and a setup of the stream takes effect either before the doorbell or after
+the successor. The cost is 3 bubbles for each predicted doorbell, false predictions
+included, and 4 cycles for each re-injection.
 
 Top units
 ~~~~~~~~~
@@ -132,27 +156,41 @@ Top units
    * - Unit
      - Function
    * - AXI slave and ingress decode
-     - Takes AW and W, decodes each beat by window, checks strobes and burst type,
-       steers doorbell and setup lanes to the skid FIFOs and serializes posts. Returns
-       one B per burst in burst order.
+     - Takes AW into a 4-entry queue and W behind it, decodes each beat by window,
+       checks strobes and burst type, steers doorbell and setup lanes to the skid
+       FIFOs and serializes posts. Counts the beats that accepted AW requests cover
+       and raises ``s_axi_wready`` only for a beat whose AW is at least 2 cycles old.
+   * - write response
+     - Queues one B per burst, in burst order, for at most 8 open bursts. Each B is
+       marked with the post counts of every slice at its end and leaves once the
+       ``post_done`` counts have reached them.
    * - skid FIFOs
      - Four 64-entry FIFOs on ``fakeregfile_64x64``, one beside each slice, bypassed
        when empty.
    * - egress retiming
-     - One register stage for each 128-bit lane at the east edge.
+     - A two-register skid for each 128-bit lane at the east edge. The output
+       register drives the pins, and the slice's ``desc_ready`` comes from the skid
+       register's state, not from the east pin.
    * - event steering
-     - Sends each ``cevt`` to the slice named by its lane field.
+     - Registers ``cevt`` and sends each event to the slice named by its lane field
+       through one 4-entry queue that all slices share.
    * - completion engine
-     - Round-robin over the four ``crec_*`` inputs into the 128-entry buffer on
-       ``fakeregfile_128x64``, then one single-beat write per record to
-       ``flag_base + 16 x stream`` under one AXI ID, so that the flags of a stream are
-       written in order.
+     - Round-robin over the four ``crec_*`` inputs, starting after the slice granted
+       last, into the 128-entry buffer on ``fakeregfile_128x64``, then one
+       single-beat write per record to ``flag_base + 16 x stream`` under one AXI ID,
+       so that the flags of a stream are written in order. AW and W of a record are
+       loaded together, and the next record is loaded only when both were taken.
    * - ring node
      - First node of the ring (hop 0), with ``flag_base`` and the top's error counters
        as core-domain registers.
    * - reset synchronizers
      - One two-flop synchronizer for each reset pin, and one register per slice and
-       domain that drives the slice's reset.
+       domain that drives the slice's reset. The per-slice registers are kept apart
+       in synthesis, because each is placed beside its own slice.
+   * - readiness
+     - One sticky bit per slice records its first ``db_ready``. The core-ready flag
+       rises in the cycle after the last bit is set, and the host, event and top ring
+       accesses open one cycle later.
 
 The ring runs from ``ring_in`` to the top node, then through ``u_slice0`` to
 ``u_slice3``, and leaves on ``ring_out``.
@@ -160,10 +198,12 @@ The ring runs from ``ring_in`` to the top node, then through ``u_slice0`` to
 Rates
 ~~~~~
 
-One W beat of four doorbells is taken every cycle. Each slice matches one doorbell and
-sends one descriptor a cycle, so with one-descriptor chains the block runs at four
-doorbells and four descriptors a cycle. Longer chains back up through the release queue
-and the skid FIFO to ``s_axi_wready``. One completion event a cycle gives one record
+One W beat of four doorbells is taken every cycle, provided the host issues AW ahead
+of W. Each slice matches one doorbell and sends one descriptor a cycle, so with
+one-descriptor chains the block runs at four doorbells and four descriptors a cycle.
+A doorbell whose successor may be parked costs 3 bubbles, and each re-injection 4
+cycles. Longer chains back up through the release queue and the skid FIFO to
+``s_axi_wready``. One completion event a cycle gives one record
 and one flag write a cycle. A stalled ``m_axi`` fills the completion buffer, which
 stalls the records, the tracking FIFOs and then ``cevt_ready``.
 
@@ -209,12 +249,12 @@ The plan uses 11 cycles. The spare cycle under the bound is kept for timing clos
 is given up only by a change that passes review.
 
 A post must reach its pool no later than a doorbell that the host writes after it. The
-post path, from the acceptance of the W beat to the cycle in which the write is
-presented to the pool SRAM, must therefore not be longer than the 7 cycles that the
-doorbell path takes to present its pool read address. A beat with two descriptors
-holds ``s_axi_wready`` low for one cycle after it, which covers the serializer's second
-cycle. Because the post then wins the bank in that cycle, the doorbell reads the new
-descriptor.
+serializer hands a post to the slice's post port at least one cycle before the FIFO
+entry of any beat taken after it reaches ``db_*``, and the post writes its bank one
+cycle after the slice takes it, with priority over any read of that bank. The doorbell
+path to the pool read is longer, so the doorbell reads the new descriptor. A beat with
+two descriptors keeps any beat from being taken two cycles after it, which gives the
+serializer the cycle for its second post.
 
 Counter loop
 ~~~~~~~~~~~~
@@ -224,22 +264,42 @@ cycle. The loop runs from the forward register through the bypass select, the se
 compare and the update back to the forward register, and it must close in one cycle.
 Two forward registers cover the two updates that are not yet readable from the SRAM,
 because an update is written in the cycle after its compare and a read of the same
-address in the write cycle returns the old data. The logic is placed beside the two
-counter SRAMs, whose pins face west to the matcher.
+address in the write cycle returns the old data. The forward registers carry the
+counter word as it is written at the result stage, including the lost bit that a full
+drop sets there, because the early-doorbell check against the parking buffer is made
+at the result stage. The logic is placed beside the two counter SRAMs, whose pins face
+west to the matcher.
 
-Sequencing protocol check
+Sequencing protocol rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencing protocol is model-checked in Murphi, and ``make model`` runs the two
-models outside CI. The message model has two streams,
-three sequence numbers and two parking entries, with setups, drops, duplicates and lost
-streams, and an unexpected message in a state is an error. The pipeline model follows
-the matcher cycle by cycle with the counter read latency, both forward registers, a
-parking insert against a search of the same key in one cycle, re-injection, setups with
-their purge and cancel, and the release-queue stall. Both check order, that no release
-is lost or repeated, that every parked entry eventually leaves, and that the models
-cannot deadlock. The state counts, run times and any counterexample are entered here
-once the models have run, together with what each model leaves out.
+The sequencing protocol is model-checked in Murphi, and ``make model`` runs the models
+outside CI. The protocol models document gives the models, their sizes and the
+results. The pipeline model passes with the rules below in its ``pipeline`` run. The
+plan as first written fails in the runs ``plan_as_written``, ``no_credit`` and
+``no_lost_forward``, which are kept as expected counterexamples. The slice follows
+these rules:
+
+#. The forward registers carry the counter word as written at the result stage,
+   including the lost bit of a full drop.
+#. An entry is admitted to the input stage only while the release-queue count plus the
+   valid entries in stages 5, 6 and 7 is less than 8, so a release never waits at the
+   result stage.
+#. A doorbell taken out for re-injection keeps its release-queue credit. It waits in
+   the re-injection register until the credit rule admits it, and no FIFO entry is
+   admitted ahead of it.
+#. A setup precedes or purges every parked doorbell of its stream. A parked doorbell
+   is either released before the setup takes effect or purged by it, and is never
+   judged after the setup. The slice achieves this by letting nothing come between
+   a doorbell and its re-injected successor.
+#. Purged entries are counted nowhere. ``FULL_DROPS`` counts only the arriving
+   doorbell, and the lost bit is the report of the purge.
+#. A full drop purges only parked entries.
+#. Clearing the slice's ``ENABLE`` purges nothing. A doorbell dropped while the slice
+   is disabled must be rung again, or its stream set up again, before its parked
+   successors can leave.
+#. The parking buffer is searched only after an in-sequence release, for {stream,
+   new expected}.
 
 Clocks, modes and resets
 ------------------------
@@ -279,9 +339,11 @@ Resets
 passes through a two-flop synchronizer in its own domain. The synchronizer flops have
 no reset pin, so the reset is asserted two clock edges after the pin falls and released
 two edges after it rises, and the clock must run while the pin is low. The top
-registers each synchronized reset once for each slice, so at the slice level both
-resets are synchronous inputs that follow the top's by one cycle. Every flop has a
-synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset.
+registers each synchronized reset once for each slice, and the slice registers it once
+more, so the slice's logic follows the top's by two cycles. The per-slice registers
+in the top are kept apart in synthesis, because one merged flop driving four slices
+breaks its slew limit. Every flop has a synchronous reset or none, because the ASAP7
+scan flop has no asynchronous reset.
 
 ``core_rst_n`` is also the interface reset (ARESETn) of ``s_axi``, ``m_axi``, the
 descriptor lanes and ``cevt``. The host interface, the flag slave and the transmit
@@ -297,7 +359,9 @@ descriptor pools are SRAMs and keep their contents, and ``flag_base`` returns to
 you must write it again before completions are expected. The ring keeps running. A ring
 access to a core-domain register made during the reset or the walk completes at once
 with the error bit set and has no effect, and an access already open in the handshake
-when the reset arrives is abandoned and completes with the error bit set.
+when the reset arrives is abandoned and completes with the error bit set. The top keeps
+its core-ready flag low until every slice has raised ``db_ready``, and each slice
+serves ring accesses only after its own walk.
 
 A ring reset alone sets every ring node to send BUSY and clears the ring-domain staging
 registers. The core keeps running and every register that the core uses keeps its
@@ -381,10 +445,11 @@ Sizes
 -----
 
 The size parameter is ``PARK_ENTRIES``, the depth of the parking buffer in each slice.
-It is planned at 16 and accepted from 8 to 24, and throughput does not depend on it.
-After the first synthesis it is set to the value that brings the slice nearest 24,000
-cells. The cell counts of the first synthesis and the value chosen are entered here
-from that run.
+It is accepted from 8 to 24, and throughput does not depend on it. It was planned at 16
+and set after the first synthesis to the value that brings the slice nearest the
+estimate of 24,000 cells. The first synthesis (runs/synthesis.rst) gave 14,106 cells
+at 16 entries and 15,486 at 24, so ``PARK_ENTRIES`` is 24, the top of its range. Each
+entry costs about 170 cells.
 
 Floorplan
 ---------
@@ -392,69 +457,76 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline is a rectangle whose width is 1.6 times its height, with a margin of
-1.7 um from outline to core on each side for the block ring. Utilization is counted as
-cells, taps and SRAMs over the core area. With about 3,300 um\ :sup:`2` of cells after
-scan and repair (estimate) and 3,371 um\ :sup:`2` of SRAM, 53% utilization needs a core
-of 12,590 um\ :sup:`2`. Solving (1.6 H - 3.4)(H - 3.4) = 12,590 for the outline height
-H gives an outline of 146.3 x 91.5 um and a core of 142.9 x 88.1 um. The core height
-stays above the 84.0 um height of ``fakeram_256x128``, which sets the least core
-height. The outline is recomputed from the first synthesis.
+The slice outline is a rectangle whose width is 1.6 times its height. The core
+margins are the 1.7 um block ring rounded up to the site grid, 1.728 um in x and
+1.89 um in y. Utilization is counted as cells, taps and SRAMs over the core area. The
+flow recomputes the outline from each synthesis: the synthesized cell area, plus the
+exact area that the ``DFFHQN`` to ``SDFH`` swap adds, times 1.10 as a repair allowance,
+plus the taps and the four SRAMs, is set to 53% of the core. The core height is kept at
+no less than the 84.0 um height of ``fakeram_256x128``. The first synthesis at
+``PARK_ENTRIES`` = 16 gave an outline of 141.696 x 88.560 um (core 138.240 x 84.780 um).
+The outline at 24 entries comes from the same step on that synthesis.
 
-The slice routes on M1 to M6. From west to east it contains:
+The slice routes signals on M2 to M6. From west to east it contains:
 
 #. input registers and the ring node
 #. matcher and parking buffer
-#. the two counter SRAMs stacked in one column, pins facing west to the matcher
+#. the two counter SRAMs stacked in one column at 38% of the core width, bank 0 north,
+   pins facing west to the matcher
 #. release queue and pool control
-#. descriptor SRAM A mirrored (pins east) and SRAM B unmirrored (pins west), facing
-   each other across a pool channel that holds the bank select and the descriptor
-   register
+#. the pool pair at 59% of the core width, bank 0 (SRAM A) mirrored with its pins east
+   and bank 1 (SRAM B) unmirrored with its pins west, facing each other across a 9 um
+   pool channel that holds the bank select and the descriptor registers
 #. output registers and completion tracking in a strip at the east edge
 
-The descriptor lane, the completion-record path and the tracking push cross SRAM B on
-M6. The SRAMs block M1 to M4, so over the 84.0 um of SRAM B there are 1,312 M6 tracks,
-of which about 1,000 remain after the power straps, against about 300 nets.
+Rows are cut 2 um around each SRAM. The descriptor lane, the completion-record path
+and the tracking push cross SRAM B on M6. The SRAMs block M1 to M4, so over the 84.0 um
+of SRAM B there are 1,312 M6 tracks, of which about 1,000 remain after the power
+straps, against about 300 nets.
+
+Pins are placed on M4, on tracks, and spread along the core span of their edge with a
+gap of 8 tracks between interfaces.
 
 .. list-table:: Slice pins
    :header-rows: 1
    :widths: 14 86
 
    * - Edge
-     - Pins
+     - Pins, north to south
    * - west
-     - ``db_*``, ``post_*``, ``crec_*``, ``ring_in``, ``ring_out``, ``core_rst_n``,
-       ``ring_rst_n``, ``scan_*``, ``core_clk``, ``ring_clk``
+     - ``ring_in``, ``post_*``, clocks, resets and ``scan_*``, ``db_*``, ``crec_*``,
+       ``ring_out``
    * - east
-     - ``desc_*``, ``cevt_*``
+     - ``cevt_*``, ``desc_*``
 
 Top
 ~~~
 
 The four slices are stacked from north (``u_slice0``) to south (``u_slice3``), all in
-R0 so that their pins keep their edges, with plain channels of at most 12 um between
-them (6 um planned). The west strip holds skid FIFO ``i`` beside slice ``i``, the AXI
-slave and ingress decode at the middle, the completion engine and its buffer near the
-``m_axi`` pins, and the ring node. The east strip holds egress lane ``i`` beside slice
-``i`` and the event steering at the middle. The top routes on M1 to M7, and M8 and M9
-carry power only.
+R0 so that their pins keep their edges, with 6 um channels between them that are
+blocked for placement. The west strip holds skid FIFO ``i`` beside slice ``i``,
+mirrored with its pins east and centred on its slice, the AXI slave and ingress decode
+at the middle, and the completion engine with its buffer SRAM at the south end beside
+the ``m_axi`` pins. The east strip holds egress lane ``i`` beside slice ``i`` and the
+event steering at the middle. The top routes signals on M2 to M7, and M8 and M9 carry
+power only.
 
-Four slices of 91.5 um with three 6 um channels take 384 um, so the die is about
-200 x 390 um (estimate), with the strips sharing the width beside the 146.3 um slices.
-The die is recomputed from the first placement of the top.
+Four slices of about 90 um with three 6 um channels take about 380 um, so the die is
+about 200 x 390 um (estimate), with the strips beside the slices. The die is
+recomputed from the first placement of the top.
 
 .. list-table:: Top pins
    :header-rows: 1
    :widths: 14 86
 
    * - Edge
-     - Pins
+     - Pins, north to south
    * - west
-     - ``s_axi_*``, ``m_axi_*``, ``ring_in``, ``ring_out``, ``core_clk``,
-       ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - ``ring_in``, ``scan_*``, ``s_axi`` AW, ``s_axi_wstrb`` and ``s_axi_wdata[127:0]``,
+       clocks and resets, ``s_axi_wdata[255:128]``, ``s_axi`` B, ``m_axi`` AW, W and B,
+       ``ring_out``
    * - east
-     - ``descN_*`` beside slice ``N``, ``cevt_*`` at the middle
+     - ``desc0_*``, ``desc1_*``, ``cevt_*``, ``desc2_*``, ``desc3_*``
 
 Power
 -----
@@ -464,10 +536,40 @@ supply sources at the top, so each rail's bumps lie 70.7 um apart on the diagona
 200 x 390 um die this gives 32 bumps, 16 for each rail (estimate). The top's power
 sources are points over each bump's pad footprint on M9.
 
-The top grid is M9 and M8 under the bumps, as wide and dense straps, and M7 over the
-slices and strips. The slice grid is M1 and M2 rails with M5 and M6 straps, and its
-supply pins are its M6 straps. The grid is sized for IR at the first full pass and then
-kept while timing closes.
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD/VSS pair (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails in the slice and in the top's strips
+   * - M5
+     - 0.12
+     - 5.4
+     - straps in the slice and in the strips
+   * - M6
+     - 0.288
+     - 5.4
+     - straps in the slice and in the strips, the slice's supply pins
+   * - M7
+     - 0.544
+     - 10.8
+     - top, over the strips and the slices
+   * - M8, M9
+     - 1.6
+     - 6.25
+     - top, under the bumps
+
+The M8 and M9 straps are laid in VDD/VSS pairs, eight pairs to a bump pitch, so that
+each 16 um bump pad lies over two straps of its own rail. The M6 to M7 cuts are spaced
+at 0.078 um and the M8 to M9 cuts at 0.114 um, to meet the via spacing rules of the
+kit. The grid is sized for IR at the first full pass and then kept while timing
+closes.
 
 The requirement allows a static drop of 3% of 0.7 V per rail at 1.25 times the peak
 workload's power. IR is signed off at the workload's own power, where the same limit
@@ -480,22 +582,23 @@ carries at least its power from the memories table in the IR run.
 The slice's supply pins are whole M6 straps, but current enters them only where the
 top's M7 straps cross them, and neither an IR run of the slice with ideal straps nor an
 IR run of the top, which stops at the slice's pins, would count the drop along M6
-between crossings. The M7 straps over each slice are therefore placed at fixed
-positions, at most 20 um apart for each rail, written the same in the slice's and the
-top's grid scripts. The slice's IR run places its sources only at these M7-to-M6
-crossings, so that its 0.5% includes the M6 part. With uniform load the worst point
-lies midway between two crossings, where the M6 part is i r p\ :sup:`2` / 8 for a
-current i per unit length of strap, a strap resistance r per unit length and a
+between crossings. The M7 straps over each slice therefore lie at fixed positions,
+10.8 um apart for each rail, and the slice's IR run must place its sources only at
+these M7-to-M6 crossings, so that its 0.5% includes the M6 part. With uniform load the
+worst point lies midway between two crossings, where the M6 part is i r p\ :sup:`2` / 8
+for a current i per unit length of strap, a strap resistance r per unit length and a
 crossing pitch p. For 1.5 W/mm\ :sup:`2`, M6 straps 0.288 um wide on a 5.4 um pitch per
-rail (about 1.3 ohm/um from the kit's M6 resistance) and p = 20 um, this is about
-0.8 mV (0.11%) per rail (estimate). The IR figures of both levels with these sources
-are entered here from their first runs.
+rail (about 1.3 ohm/um from the kit's M6 resistance) and p = 10.8 um, this is about
+0.2 mV (0.03%) per rail (estimate). The IR figures of both levels with these sources
+come from their first runs.
 
 Vt
 --
 
-LVT is the base for flops, clock trees and most logic. SLVT is allowed on at most 32%
-of the cells in each slice and in the top, and RVT is allowed anywhere.
+LVT is the base for flops, clock trees and most logic. Each level is synthesized flat
+with LVT cells at SS, with ABC mapping for delay at 1,111 ps and without the adder map.
+SLVT is used only by timing repair and is allowed on at most 32% of the cells in each
+slice and in the top, and a stage that exceeds this fails. RVT is allowed anywhere.
 
 Budgets and margins
 -------------------
@@ -514,10 +617,13 @@ Ports. The interface delays leave 1,111 ps - 445 ps - 33 ps = 633 ps inside the 
 the west AXI ports and 1,111 ps - 555 ps - 33 ps = 523 ps on the descriptor lanes, so
 every top port lands on or leaves from a register with 520 to 630 ps at SS. The ring
 ports have 1.6 ns at a 4 ns period. Every slice port is registered inside the slice.
-A slice input that a top register beside the slice drives is given 0.333 ns outside the
-slice, for that register's clock-to-output and a route across the strip or channel. A
-slice output, or an input that passes top logic first, is given 0.555 ns. The slice's
-ring ports are given 2.2 ns of the ring period.
+A slice port whose far side is a top register beside the slice is given 0.333 ns
+(30%) outside the slice, for that register's clock-to-output and a route across the
+strip or channel. A port whose far side is top logic (``db_ready``, ``post_ready``,
+``post_done``, ``crec_*`` and ``cevt_ready``) is given 0.555 ns (50%). The slice's
+ring ports are given 2.2 ns each of the ring period, and ``ring_rst_n`` 1.2 ns. In scan
+mode every slice port is given 2.5 ns, the top's 2.0 ns and 0.5 ns of top wiring. In
+functional mode the top's scan ports take the west budget of 0.445 ns.
 
 Ingress fan-out. The decode sits at the middle of the west strip and writes the skid
 FIFO beside each slice in the next cycle. The farthest FIFO, beside ``u_slice0`` or
@@ -527,7 +633,32 @@ one period (estimate).
 SRAM hold. The SRAM inputs need about 50 ps of hold at FF, which takes about five
 buffers on each input beside the macro (estimate).
 
-Scan. Eight core chains of at most 600 flops hold 4,800 core flops per slice. The flop
-counts of the first synthesis are entered here from that run.
+Scan. Eight core chains of at most 600 flops hold 4,800 core flops per slice, against
+4,381 flops in the first synthesis at 24 entries. The top's seven core chains hold
+4,200, against 3,374 flops in the first synthesis before the egress skid registers
+added 512.
 
 Routing over SRAM B. About 1,000 free M6 tracks carry about 300 nets.
+
+Known limitations
+-----------------
+
+These weaknesses are known from reasoning about the design and are not corrected.
+
+* ``s_axi_wlast`` is not checked. A burst whose WLAST does not match ``s_axi_awlen``
+  goes undetected, and the beats are paired with bursts by the AW lengths alone.
+* Event steering has one shared queue, so an event for a slice that cannot take it
+  blocks the events behind it for every other slice (head-of-line blocking).
+* Posts have priority over descriptor reads of their bank. Posts to one bank in every
+  cycle stall the reads of that bank for as long as they last.
+* A ring node has no time-out. If ``core_clk`` stops during a core access, the node
+  waits for ever and sends IDLE, and the ring master gets no answer.
+* A ring node abandons an access when the core stops being ready. If the core is ready
+  again within about 3 ``ring_clk`` cycles, an abandoned write can still be performed
+  while the ring has reported an error. A core reset always keeps ``core_ready`` low for
+  much longer, because the top holds it low through the 128-cycle walk.
+* A doorbell whose successor may be parked costs 3 bubbles even when the prediction is
+  false, because the prediction compares only the low 4 bits of the next sequence
+  number. Streams with many parked entries lose matcher throughput this way.
+* A clearing write to a counter register wins over an event in the same cycle, so that
+  event is not counted.

@@ -7,7 +7,7 @@ from functools import partial
 SLICES = 4
 LOCAL_STREAMS = 256
 DESCRIPTORS = 512
-PARK_ENTRIES = 16
+PARK_ENTRIES = 24
 TRACK_ENTRIES = 32
 SEQ_MASK = (1 << 24) - 1
 HALF_RANGE = 1 << 23
@@ -61,17 +61,15 @@ class Descriptor:
 
 class Slice:
 
-    def __init__(self, index, park_entries, setup_cancels_reinjection):
+    def __init__(self, index, park_entries):
         self.index = index
         self.park_entries = park_entries
-        self.setup_cancels_reinjection = setup_cancels_reinjection
         self.pool = [0] * DESCRIPTORS
         self.reset()
 
     def reset(self):
         self.streams = [Stream() for _ in range(LOCAL_STREAMS)]
         self.parked = []
-        self.reinjected = deque()
         self.lane = deque()
         self.tracking = deque()
         self.counters = {address: 0 for address in range(LATE_DROPS, PARK_OCCUPANCY)}
@@ -83,25 +81,10 @@ class Slice:
     # FIFO entries
 
     def take(self, kind, local, word):
-        # A setup right behind a release may cancel the re-injection that the release
-        # started, so a held re-injection is settled first only when that is not the case.
-        cancels = (self.setup_cancels_reinjection and kind == SETUP
-                   and any(stream == local for stream, _ in self.reinjected))
-        if not cancels:
-            self.settle()
-
         if kind == SETUP:
             self.setup(local, word)
         else:
             self.doorbell(local, word & SEQ_MASK)
-
-        if not self.setup_cancels_reinjection:
-            self.settle()
-
-    def settle(self):
-        while self.reinjected:
-            local, sequence = self.reinjected.popleft()
-            self.doorbell(local, sequence)
 
     def setup(self, local, word):
         first = bits(word, 24, 9)
@@ -119,7 +102,6 @@ class Slice:
             pointer=first,
         )
         self.parked = [key for key in self.parked if key[0] != local]
-        self.reinjected = deque(key for key in self.reinjected if key[0] != local)
 
     def doorbell(self, local, sequence):
         stream = self.streams[local]
@@ -133,10 +115,13 @@ class Slice:
         distance = (sequence - stream.expected) & SEQ_MASK
         if distance == 0:
             self.release(local, sequence)
+
+            # A re-injected doorbell is judged right after the one that released it,
+            # before any later FIFO entry of any stream.
             key = (local, stream.expected)
             if key in self.parked:
                 self.parked.remove(key)
-                self.reinjected.append(key)
+                self.doorbell(*key)
         elif distance < HALF_RANGE:
             self.park(local, sequence)
         else:
@@ -205,9 +190,8 @@ class Slice:
 
 class StqModel:
 
-    def __init__(self, park_entries=PARK_ENTRIES, setup_cancels_reinjection=False):
-        self.slices = [Slice(index, park_entries, setup_cancels_reinjection)
-                       for index in range(SLICES)]
+    def __init__(self, park_entries=PARK_ENTRIES):
+        self.slices = [Slice(index, park_entries) for index in range(SLICES)]
         self.staging = [0, 0, 0]
         self.core_in_reset = False
         self.reset_core_state()
@@ -221,10 +205,6 @@ class StqModel:
 
     def count(self, address):
         self.errors[address] = min(self.errors[address] + 1, COUNT_MAX)
-
-    def settle(self):
-        for slice_ in self.slices:
-            slice_.settle()
 
     # resets
 
@@ -306,13 +286,11 @@ class StqModel:
     # transmit side
 
     def send(self, lane):
-        self.settle()
         return self.slices[lane].send()
 
     def event(self, data):
         if self.core_in_reset:
             raise NotAccepted("cevt is in reset")
-        self.settle()
         lane = bits(data, 0, 2)
         record = self.slices[lane].complete(bits(data, 2, 30))
         if record is None:
@@ -328,6 +306,9 @@ class StqModel:
 
     # register ring
 
+    def answers_at_once(self, hop, write, address):
+        return self.core_in_reset or (hop == 0 and write and address < FLAG_BASE3)
+
     def register_access(self, hop, write, address, data):
         if hop == 0 and write and address < FLAG_BASE3:
             self.staging[address] = data
@@ -335,7 +316,6 @@ class StqModel:
         if self.core_in_reset:
             return True, data if write else 0
 
-        self.settle()
         if hop == 0:
             error, value = self.top_register(write, address, data)
         else:
@@ -360,8 +340,10 @@ class StqModel:
 
 class RingNode:
 
-    def __init__(self, access):
+    def __init__(self, access, at_once, core_latency):
         self.access = access
+        self.at_once = at_once
+        self.core_latency = core_latency
         self.output = BUSY
         self.clear()
 
@@ -381,6 +363,8 @@ class RingNode:
     def next_word(self, word):
         if word == IDLE:
             self.seen_idle = True
+
+        # Words that arrive while the node holds an access are dropped.
         if self.reply:
             return self.reply.pop(0)
 
@@ -391,11 +375,12 @@ class RingNode:
                 return word
             write, address = self.taken
             self.taken = None
+            wait = 0 if self.at_once(write, address) else self.core_latency - 2
             error, value = self.access(write, address, word)
             header = HEADER_BIT | DONE_BIT | address
             header |= (WRITE_BIT if write else 0) | (ERROR_BIT if error else 0)
-            self.reply = [header, value]
-            return IDLE
+            self.reply = [IDLE] * wait + [header, value]
+            return self.reply.pop(0)
 
         if word & HEADER_BIT:
             self.data_next = True
@@ -411,14 +396,19 @@ class RingNode:
 
 class Ring:
 
-    # The top node sees the pin after its two-flop synchronizer and each slice one
-    # register later.
-    RESET_DELAYS = (2, 3, 3, 3, 3)
+    # The top node sees the pin after its two-flop synchronizer, and each slice two
+    # registers later, one in the top and one in the slice.
+    RESET_DELAYS = (2, 4, 4, 4, 4)
 
-    def __init__(self, model):
+    def __init__(self, model, core_latency=6):
+        if core_latency not in (6, 7):
+            raise ValueError("a core access answers after 6 or 7 ring cycles")
         self.model = model
-        self.nodes = [RingNode(partial(model.register_access, hop)) for hop in range(5)]
-        self.pin_low = deque([True] * 4, maxlen=4)
+        self.nodes = [RingNode(partial(model.register_access, hop),
+                               partial(model.answers_at_once, hop), core_latency)
+                      for hop in range(5)]
+        depth = max(self.RESET_DELAYS) + 1
+        self.pin_low = deque([True] * depth, maxlen=depth)
 
     @property
     def output(self):

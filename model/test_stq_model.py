@@ -5,8 +5,8 @@ import pytest
 from stq_model import (
     BURST_ERRORS, BUSY, CONTROL, DECERR, DECODE_ERRORS, DISABLED_DROPS, DONE_BIT,
     DUP_DROPS, ERROR_BIT, FIXED, FLAG_ERRORS, FULL_DROPS, HEADER_BIT, HOP_LSB, IDLE,
-    LATE_DROPS, LOST0, LOST_DROPS, NotAccepted, OKAY, PARK_OCCUPANCY, Ring, SLVERR,
-    STRB_ERRORS, StqModel, TRACK_ENTRIES, UNEXPECTED_EVENTS, WRAP, WRITE_BIT,
+    LATE_DROPS, LOST0, LOST_DROPS, NotAccepted, OKAY, PARK_ENTRIES, PARK_OCCUPANCY, Ring,
+    SLVERR, STRB_ERRORS, StqModel, TRACK_ENTRIES, UNEXPECTED_EVENTS, WRAP, WRITE_BIT,
 )
 
 COMPLETION = 1 << 127
@@ -135,9 +135,13 @@ def test_completion_becomes_flag_write():
 
 # matching outcomes
 
-@pytest.mark.parametrize("setup_cancels", [False, True])
-def test_setup_against_reinjection(setup_cancels):
-    model = StqModel(setup_cancels_reinjection=setup_cancels)
+def drop_counts(model, hop):
+    return [register(model, hop, address)[1]
+            for address in (LATE_DROPS, FULL_DROPS, DUP_DROPS, LOST_DROPS, DISABLED_DROPS)]
+
+
+def test_setup_against_reinjection():
+    model = StqModel()
     for index in range(16):
         post(model, 0, index, index)
     setup_stream(model, 0, expected=1, first=0, last=7)
@@ -149,34 +153,65 @@ def test_setup_against_reinjection(setup_cancels):
     ring_doorbell(model, 0, 2)
 
     sent = [(item.data, item.sequence) for item in drain(model, 0)]
-    old_run = [(0, 1), (1, 2)] if not setup_cancels else [(0, 1)]
-    assert sent == old_run + [(8, 1), (9, 2)]
-    assert register(model, 1, LATE_DROPS) == (False, 0)
+    assert sent == [(0, 1), (1, 2), (8, 1), (9, 2)]
+    assert drop_counts(model, 1) == [0, 0, 0, 0, 0]
     assert register(model, 1, PARK_OCCUPANCY) == (False, 0)
+
+
+def test_reinjected_chain_follows_its_release():
+    model = StqModel()
+    setup_stream(model, 0, expected=0, first=0, last=3)
+    setup_stream(model, 4, expected=0, first=4, last=7)
+    ring_doorbell(model, 0, 1)
+
+    beats = [lane_beat(0, 0), lane_beat(0, 0)]
+    assert model.write(0x0000, beats) == (0, OKAY)
+
+    sent = [(item.stream, item.sequence) for item in drain(model, 0)]
+    assert sent == [(0, 0), (0, 1), (4, 0)]
+
+
+def test_setup_purge_is_not_counted():
+    model = StqModel()
+    setup_stream(model, 0, expected=0, first=0, last=7)
+    ring_doorbell(model, 0, 2)
+    ring_doorbell(model, 0, 3)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, 2)
+
+    setup_stream(model, 0, expected=0, first=0, last=7)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, 0)
+    assert drop_counts(model, 1) == [0, 0, 0, 0, 0]
+
+    ring_doorbell(model, 0, 0)
+    ring_doorbell(model, 0, 1)
+    assert [item.sequence for item in drain(model, 0)] == [0, 1]
 
 
 def test_parking_overflow_and_several_lost_streams():
     model = StqModel()
-    for local in range(20):
+    fillers = range(4, 4 + PARK_ENTRIES - 2)
+    late_fillers = [fillers[-1] + 1, fillers[-1] + 2]
+    for local in range(late_fillers[-1] + 1):
         setup_stream(model, 4 * local, expected=0, first=local, last=local)
 
     ring_doorbell(model, 4, 2)
     ring_doorbell(model, 4, 3)
-    for local in range(4, 18):
+    for local in fillers:
         ring_doorbell(model, 4 * local, 1)
-    assert register(model, 1, PARK_OCCUPANCY) == (False, 16)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, PARK_ENTRIES)
 
+    # Only the arriving doorbell is counted, and the two purged entries of stream 4 are not.
     ring_doorbell(model, 4, 5)
-    assert register(model, 1, FULL_DROPS) == (False, 1)
-    assert register(model, 1, PARK_OCCUPANCY) == (False, 14)
+    assert drop_counts(model, 1) == [0, 1, 0, 0, 0]
+    assert register(model, 1, PARK_OCCUPANCY) == (False, PARK_ENTRIES - 2)
 
-    ring_doorbell(model, 4 * 18, 1)
-    ring_doorbell(model, 4 * 19, 1)
+    for local in late_fillers:
+        ring_doorbell(model, 4 * local, 1)
     ring_doorbell(model, 8, 5)
     ring_doorbell(model, 12, 5)
     assert register(model, 1, FULL_DROPS) == (False, 3)
     assert register(model, 1, LOST0) == (False, 0b1110)
-    assert register(model, 1, PARK_OCCUPANCY) == (False, 16)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, PARK_ENTRIES)
 
     ring_doorbell(model, 8, 0)
     assert register(model, 1, LOST_DROPS) == (False, 1)
@@ -189,7 +224,20 @@ def test_parking_overflow_and_several_lost_streams():
 
     sent = [(item.stream, item.sequence) for item in drain(model, 0)]
     assert sent == [(8, 0), (16, 0), (16, 1)]
-    assert register(model, 1, PARK_OCCUPANCY) == (False, 15)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, PARK_ENTRIES - 1)
+
+
+def test_parking_depth_is_24():
+    model = StqModel()
+    setup_stream(model, 0, expected=0, first=0, last=7)
+    for sequence in range(1, 25):
+        ring_doorbell(model, 0, sequence)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, 24)
+    assert register(model, 1, FULL_DROPS) == (False, 0)
+
+    ring_doorbell(model, 0, 25)
+    assert register(model, 1, FULL_DROPS) == (False, 1)
+    assert register(model, 1, PARK_OCCUPANCY) == (False, 0)
 
 
 def test_duplicate_early_doorbell_is_dropped():
@@ -234,6 +282,36 @@ def test_disabled_streams_and_slice_enable():
     register(model, 2, CONTROL, 1)
     ring_doorbell(model, 1, 0)
     assert [item.sequence for item in drain(model, 1)] == [0]
+
+
+def test_slice_enable_does_not_purge():
+    model = StqModel()
+    setup_stream(model, 1, expected=0, first=0, last=7)
+    ring_doorbell(model, 1, 1)
+
+    register(model, 2, CONTROL, 0)
+    ring_doorbell(model, 1, 0)
+    register(model, 2, CONTROL, 1)
+    assert register(model, 2, DISABLED_DROPS) == (False, 1)
+    assert register(model, 2, PARK_OCCUPANCY) == (False, 1)
+    assert drain(model, 1) == []
+
+    ring_doorbell(model, 1, 0)
+    assert [item.sequence for item in drain(model, 1)] == [0, 1]
+    assert register(model, 2, PARK_OCCUPANCY) == (False, 0)
+
+
+def test_register_map():
+    model = StqModel()
+    assert register(model, 0, 0x008) == (True, 0)
+    assert register(model, 0, 0x1FF, 5) == (True, 5)
+    assert register(model, 1, 0x008) == (True, 0)
+    assert register(model, 1, 0x020) == (True, 0)
+    assert register(model, 1, PARK_OCCUPANCY, 0) == (True, 0)
+    assert register(model, 1, LOST0, 0) == (True, 0)
+
+    assert register(model, 1, CONTROL, 0xFFFE) == (False, 0xFFFE)
+    assert register(model, 1, CONTROL) == (False, 0)
 
 
 # host write errors
@@ -397,3 +475,50 @@ def test_ring_after_reset_and_ring_reset_alone():
 
     replies = run_ring(ring, [ring_header(True, 3, PARK_OCCUPANCY), 5], 12)
     assert ring_header(True, 0, PARK_OCCUPANCY) | DONE_BIT | ERROR_BIT in replies
+
+
+def ring_answer(ring, words, cycles=20):
+    replies = run_ring(ring, words, cycles)
+    return next(cycle for cycle, word in enumerate(replies) if word & DONE_BIT)
+
+
+@pytest.mark.parametrize("core_latency", [6, 7])
+def test_ring_answer_latency(core_latency):
+    model = StqModel()
+    ring = Ring(model, core_latency)
+    for _ in range(6):
+        ring.clock(IDLE, reset_pin_low=True)
+    run_ring(ring, [], 8)
+
+    # Each node adds one cycle, and the answering node adds its own latency less one.
+    assert ring_answer(ring, [ring_header(True, 0, 0), 0x1234]) == 5
+    for hop in range(5):
+        assert ring_answer(ring, [ring_header(False, hop, 0), 0]) == core_latency + 3
+
+    model.assert_core_reset()
+    assert ring_answer(ring, [ring_header(False, 2, 0), 0]) == 5
+
+
+def test_words_behind_an_access_are_dropped():
+    model = StqModel()
+    ring = Ring(model)
+    for _ in range(6):
+        ring.clock(IDLE, reset_pin_low=True)
+    run_ring(ring, [], 8)
+
+    words = [ring_header(True, 1, CONTROL), 0, ring_header(True, 2, CONTROL), 0]
+    replies = run_ring(ring, words, 20)
+    assert [word for word in replies if word & HEADER_BIT] == [ring_header(True, 0, CONTROL) | DONE_BIT]
+    assert register(model, 1, CONTROL) == (False, 0)
+    assert register(model, 2, CONTROL) == (False, 1)
+
+
+def test_ring_busy_until_every_node_leaves_reset():
+    ring = Ring(StqModel())
+    for _ in range(6):
+        assert ring.clock(IDLE, reset_pin_low=True) == BUSY
+
+    # The slices leave reset two cycles after the top node, and the IDLE then
+    # passes four nodes.
+    words = run_ring(ring, [], 10)
+    assert words == [BUSY] * 7 + [IDLE] * 3
