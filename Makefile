@@ -12,6 +12,9 @@ include flow/flow.mk
 # protocol models, outside CI
 include formal/Makefile.mk
 
+# project checks beyond sign-off
+include checks/checks.mk
+
 # floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = openroad -python -no_splash -exit flow/check_floorplan.py
 .PHONY: check-floorplan check-floorplan-fault
