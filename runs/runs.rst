@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the commit named. Setup slack is at SS
+(0.63 V, 100 C) in the functional mode with 5% OCV and the 33 ps uncertainty,
+hold at FF. Runs before the clock tree use ideal clocks and estimated wires, so
+their hold figures are not repaired and say little. Area is the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um)
+   * - place-1
+     - ``stq_slice``
+     - f01816c (``PARK_ENTRIES`` 16)
+     - placement
+     - +12.1
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 141.7 x 88.6
+   * - place-1
+     - ``stq_top``
+     - f01816c
+     - placement
+     - +28.2
+     - 0
+     - -15.8
+     - not routed
+     - not routed
+     - 181.5 x 376.1
+   * - place-2
+     - ``stq_slice``
+     - f01816c (``PARK_ENTRIES`` 24)
+     - placement
+     - +33.2
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 144.7 x 90.5
