@@ -61,12 +61,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=overflow",
+      "+test=post_race",
+      "+test=parking",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/stq_model.py",

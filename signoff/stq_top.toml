@@ -41,6 +41,11 @@ lef = "build/stq_slice/stq_slice.lef"
 gds = "build/stq_slice/final.gds"
 lib = { slow = "build/stq_slice/stq_slice_ss.lib", typical = "build/stq_slice/stq_slice_tt.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
 
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
