@@ -76,6 +76,11 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# used by the top's skid FIFOs, which the slice's bench instantiates around it
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
