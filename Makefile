@@ -33,7 +33,7 @@ check-floorplan-fault: slice-place
 
 # continuous integration: sources, bench and mutants at both levels, the slice's flow
 # through global placement with its floorplan check, and the early sign-off runs
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-slice-function ci-top-function ci-flow ci-model
 ci: ci-model ci-slice-function ci-top-function ci-flow
 

@@ -81,6 +81,33 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# Register ring: ring_clk node against the core-domain registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["running_reg", "u_ring_node.acknowledge_reg", "u_ring_node.request_reg"]
+reason = "the core-ready flag into the ring domain, and the four-phase handshake's request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_reg"]
+reason = "the ring reset, synchronized into the core domain to clear the core side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address[*]_reg", "u_ring_node.access_write_reg", "u_ring_node.access_data[*]_reg"]
+reason = "the access is held in ring-domain flops from a cycle before the request rises until the acknowledge is seen, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold[*]_reg", "u_ring_node.read_error_hold_reg"]
+reason = "the read answer is held in core-domain flops before the acknowledge rises, and the ring side takes it only on the synchronized acknowledge"
+
+# Doorbell entries carry four reserved bits that the top always drives to zero
+[[allow]]
+what = "unread_input"
+names = ["db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]"]
+reason = "bits 54 to 51 of a doorbell FIFO entry are reserved and always zero"
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
