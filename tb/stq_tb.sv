@@ -552,6 +552,11 @@ module stq_tb;
   bit ring_busy;
   int ring_low_cycles;
 
+  // words the master sent before the first IDLE, which may come back unchanged
+  bit early_words_sent;
+  logic [15:0] early_header;
+  logic [15:0] early_data;
+
   typedef struct {
     bit completed;
     bit done;
@@ -572,8 +577,11 @@ module stq_tb;
     end else begin
       ring_low_cycles = 0;
       if (!ring_ready) begin
-        if (ring_out == RING_IDLE) ring_ready = 1;
-        else if (ring_out != RING_BUSY) fail($sformatf("ring_out is %h before the first IDLE after reset", ring_out));
+        if (ring_out == RING_IDLE) begin
+          ring_ready = 1;
+        end else if (ring_out != RING_BUSY && !(early_words_sent && (ring_out == early_header || ring_out == early_data))) begin
+          fail($sformatf("ring_out is %h before the first IDLE after reset", ring_out));
+        end
       end else if (!ring_outstanding && ring_out != RING_IDLE) begin
         fail($sformatf("ring_out is %h with no access open", ring_out));
       end
@@ -714,6 +722,12 @@ module stq_tb;
 
   task automatic check_lost_word(int slice, int local_stream);
     check_register(slice + 1, 16 + local_stream / 16);
+  endtask
+
+  task automatic check_lost_words();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int word = 0; word < 16; word++) check_register(slice + 1, REG_LOST0 + word);
+    end
   endtask
 
   // write a register that exists, and apply the write to the model
@@ -883,6 +897,25 @@ module stq_tb;
     put_half(burst, 0, index % 2, word);
     queue_burst(burst);
     return burst;
+  endfunction
+
+  // one beat that rings the same group on all four slices
+  function automatic void ring_every_slice(int group, logic [23:0] number);
+    stq_tb_burst burst = make_burst(group_address(group), 1, 3'd5, BURST_INCR);
+    for (int lane = 0; lane < 4; lane++) put_lane(burst, 0, lane, doorbell_word(number));
+    queue_burst(burst);
+  endfunction
+
+  function automatic void setup_every_slice(int group, logic [23:0] expected, int first, int last, int length,
+                                            bit enable = 1);
+    stq_tb_burst burst = make_burst(16'h2000 + group_address(group), 1, 3'd5, BURST_INCR);
+    for (int lane = 0; lane < 4; lane++) put_lane(burst, 0, lane, setup_word(expected, first, last, length, enable));
+    queue_burst(burst);
+  endfunction
+
+  // a beat with no strobes, which leaves a one-entry gap in every slice
+  function automatic void empty_beat(int group);
+    queue_burst(make_burst(group_address(group), 1, 3'd5, BURST_INCR));
   endfunction
 
   // post count descriptors from index upwards, two to a beat, in bursts of up to eight beats
@@ -1386,6 +1419,67 @@ module stq_tb;
     wait_quiet();
     check_lost_word(slice, 200);
     check_counters();
+
+    // set up all 1024 streams, which purges every parked entry and clears every lost bit
+    note("every stream set up");
+    for (int half = 0; half < 2; half++) begin
+      stq_tb_burst burst = make_burst(16'h2000 + 16'(half) * 16'h1000, 128, 3'd5, BURST_INCR);
+      for (int beat = 0; beat < 128; beat++) begin
+        for (int lane = 0; lane < 4; lane++) put_lane(burst, beat, lane, setup_word(24'(random.next()), 0, 0, 1, 0));
+      end
+      queue_burst(burst);
+    end
+    wait_quiet();
+    check_lost_words();
+
+    // fill the parking buffer of every slice
+    note("every parking buffer full");
+    for (int lane = 0; lane < 4; lane++) post_range(lane, 464, 16, 20);
+    setup_every_slice(120, 24'd100, 464, 467, 1);
+    setup_every_slice(121, 24'd50, 468, 471, 1);
+    setup_every_slice(122, 24'd60, 472, 475, 1);
+    wait_quiet();
+    for (int number = 101; number <= 100 + PARK_ENTRIES; number++) ring_every_slice(120, 24'(number));
+    wait_quiet();
+    for (int lane = 0; lane < 4; lane++) check_register(lane + 1, REG_PARK_OCCUPANCY);
+
+    // overflow every slice, and give each counter a count
+    ring_every_slice(121, 24'd52);
+    ring_every_slice(121, 24'd50);
+    ring_every_slice(120, 24'd101);
+    ring_every_slice(120, 24'd99);
+    ring_every_slice(123, 24'd0);
+    for (int lane = 0; lane < 4; lane++) forced_events.push_back(lane);
+    wait_quiet();
+    check_counters();
+    check_lost_words();
+
+    // clear each counter by a write, then count again
+    note("counters cleared on every slice");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = REG_LATE_DROPS; address <= REG_UNEXPECTED_EVENTS; address++) begin
+        write_register(lane + 1, address, 16'(random.next()));
+      end
+    end
+    check_counters();
+    ring_every_slice(122, 24'd61);
+    ring_every_slice(121, 24'd51);
+    ring_every_slice(120, 24'd102);
+    ring_every_slice(120, 24'd98);
+    ring_every_slice(123, 24'd1);
+    for (int lane = 0; lane < 4; lane++) forced_events.push_back(lane);
+    wait_quiet();
+    check_counters();
+    check_lost_words();
+
+    // a setup clears one lost stream, then every parked entry leaves
+    setup_every_slice(121, 24'd50, 468, 471, 1);
+    wait_quiet();
+    check_lost_words();
+    ring_every_slice(120, 24'd100);
+    ring_every_slice(121, 24'd50);
+    wait_quiet();
+    check_counters();
   endtask
 
   // posts racing doorbells, and partial strobes
@@ -1586,6 +1680,63 @@ module stq_tb;
     end
     wait_quiet();
     check_slice_counters(slice);
+
+    // A setup followed at once by its doorbells, so that the ring size and distance pass from
+    // one entry to the next. Rings of 16 to 63 entries, with chains that cross their end.
+    note("back-to-back chains across the end of rings of 16 to 63 entries");
+    for (int lane = 0; lane < 4; lane++) post_range(lane, 300, 200, 20);
+    wait_quiet();
+    begin
+      int first[4] = '{300, 360, 400, 450};
+      int last[4] = '{351, 379, 447, 494};
+      int length[4] = '{52, 7, 13, 10};
+      int doorbells[4] = '{4, 8, 8, 10};
+      for (int ring = 0; ring < 4; ring++) begin
+        logic [23:0] start = random_start();
+        setup_every_slice(91, start, first[ring], last[ring], length[ring]);
+        for (int k = 0; k < doorbells[ring]; k++) ring_every_slice(91, start + 24'(k));
+        wait_quiet();
+      end
+    end
+    check_counters();
+
+    // a doorbell one entry behind the setup that disabled its stream
+    note("doorbells one entry behind a disabling setup");
+    setup_every_slice(92, 24'd0, 300, 303, 1);
+    setup_every_slice(93, 24'd0, 304, 307, 1);
+    wait_quiet();
+    for (int round = 0; round < 2; round++) begin
+      setup_every_slice(92, 24'd1, 300, 303, 1, 0);
+      if (round == 0) empty_beat(93);
+      else ring_every_slice(93, 24'd0);
+      ring_every_slice(92, 24'd1);
+      wait_quiet();
+      setup_every_slice(92, 24'd0, 300, 303, 1);
+      wait_quiet();
+    end
+    check_counters();
+
+    // An early doorbell, the doorbell before it and a setup, back to back. The early one lands
+    // in each parking slot in turn, behind one more parked entry of another stream each round.
+    note("setup right behind an early doorbell and a release, in every parking slot");
+    setup_every_slice(94, 24'd10, 308, 311, 1);
+    setup_every_slice(95, 24'd0, 312, 315, 1);
+    wait_quiet();
+    number = 24'd10;
+    for (int slot = 0; slot < PARK_ENTRIES; slot++) begin
+      ring_every_slice(94, number + 24'd5);
+      ring_every_slice(94, number);
+      setup_every_slice(94, number + 24'd5, 308, 311, 1);
+      wait_quiet();
+      ring_every_slice(94, number + 24'd5);
+      if (slot < PARK_ENTRIES - 1) ring_every_slice(95, 24'(slot + 1));
+      number = number + 24'd6;
+      wait_quiet();
+    end
+    check_counters();
+    ring_every_slice(95, 24'd0);
+    wait_quiet();
+    check_counters();
   endtask
 
   // errors, disabled streams, slice enable and unexpected events
@@ -1655,6 +1806,22 @@ module stq_tb;
     check_register(3, REG_CONTROL);
     traffic_run(30);
     wait_quiet();
+
+    // ENABLE of every slice cleared and set again
+    note("ENABLE on every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      write_register(slice + 1, REG_CONTROL, 16'h0000);
+      check_register(slice + 1, REG_CONTROL);
+    end
+    traffic_run(10);
+    wait_quiet();
+    for (int slice = 0; slice < 4; slice++) begin
+      write_register(slice + 1, REG_CONTROL, 16'h0001);
+      check_register(slice + 1, REG_CONTROL);
+    end
+    for (int slot = 0; slot < traffic_groups.size(); slot++) traffic_setup_group(slot, 4'b1111);
+    wait_quiet();
+    check_counters();
 
     // unexpected completion events
     note("unexpected events");
@@ -1752,11 +1919,15 @@ module stq_tb;
     flag_hold = 0;
     repeat (20) @(posedge ring_clk);
 
-    // core registers answer with an error while the core is in reset
-    ring_read(1, REG_LATE_DROPS, value, error);
-    if (!error) fail("slice register read during core reset did not fail");
-    ring_read(0, REG_FLAG_BASE0, value, error);
-    if (!error) fail("top register read during core reset did not fail");
+    // core registers of every node answer with an error while the core is in reset
+    for (int hop = 0; hop <= 4; hop++) begin
+      ring_read(hop, hop == 0 ? REG_FLAG_BASE0 : REG_LATE_DROPS, value, error);
+      if (!error) fail($sformatf("%s read during core reset did not fail", register_name(hop, hop == 0 ? 0 : 1)));
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(hop, REG_CONTROL, 16'h0000, error);
+      if (!error) fail($sformatf("%s write during core reset did not fail", register_name(hop, REG_CONTROL)));
+    end
 
     // the first access waits at the pins for the end of the walk
     for (int slice = 0; slice < 4; slice++) post_range(slice, 0, 16, 50);
@@ -1942,6 +2113,33 @@ module stq_tb;
     peak_run(20);
     wait_quiet();
     check_counters();
+
+    // A master that sends an access before the first IDLE after a ring reset. No node has
+    // seen IDLE, so the header and its DATA word, itself shaped like a header, pass unchanged.
+    note("access sent before the first IDLE after a ring reset");
+    early_header = {1'b1, 1'b1, 1'b0, 1'b0, 3'd0, REG_CONTROL};
+    early_data = {1'b1, 1'b0, 1'b0, 1'b0, 3'd0, REG_CONTROL};
+    for (int lead = 0; lead < 8; lead++) begin
+      @(negedge ring_clk);
+      ring_rst_n = 0;
+      ring_ready = 0;
+      early_words_sent = 1;
+      ring_in = RING_BUSY;
+      repeat (12) @(negedge ring_clk);
+      ring_rst_n = 1;
+
+      // send BUSY for a few cycles, then the header and its data
+      repeat (lead) @(negedge ring_clk);
+      ring_in = early_header;
+      @(negedge ring_clk);
+      ring_in = early_data;
+      @(negedge ring_clk);
+      ring_in = RING_IDLE;
+      wait_ring_ready();
+      early_words_sent = 0;
+    end
+    for (int slice = 0; slice < 4; slice++) check_register(slice + 1, REG_CONTROL);
+    check_register(0, REG_STRB_ERRORS);
   endtask
 
   // mixed traffic with stalls everywhere
@@ -2004,6 +2202,9 @@ module stq_tb;
     ring_busy = 0;
     ring_outstanding = 0;
     ring_ready = 0;
+    early_words_sent = 0;
+    early_header = '0;
+    early_data = '0;
     window_start = 32'hFFFF_FFFF;
     window_end = 32'hFFFF_FFFF;
     window_doorbells = 0;
