@@ -49,3 +49,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - not routed
      - not routed
      - 144.7 x 90.5
+   * - route-1
+     - ``stq_slice``
+     - 4136fb6
+     - GDS, whole sign-off run
+     - +18.1
+     - 0
+     - -2.4
+     - 0
+     - 0 (router), DRC deck clean
+     - 144.7 x 90.5
