@@ -1,4 +1,4 @@
-include = "signoff/stq_top.limits.toml"
+include = ["signoff/stq_top.limits.toml", "signoff/stq_top.sources.toml"]
 design = "designs/stq_top.json"
 patience = 8
 
@@ -40,6 +40,18 @@ name = "stq_slice"
 lef = "build/stq_slice/stq_slice.lef"
 gds = "build/stq_slice/final.gds"
 lib = { slow = "build/stq_slice/stq_slice_ss.lib", typical = "build/stq_slice/stq_slice_tt.lib", fast = "build/stq_slice/stq_slice_ff.lib" }
+
+# The flag word's low half is the sequence number, zero-extended to 64 bits
+[[allow]]
+what = "constant_output"
+names = ["m_axi_wdata[24]", "m_axi_wdata[25]", "m_axi_wdata[26]", "m_axi_wdata[27]", "m_axi_wdata[28]", "m_axi_wdata[29]", "m_axi_wdata[30]", "m_axi_wdata[31]", "m_axi_wdata[32]", "m_axi_wdata[33]", "m_axi_wdata[34]", "m_axi_wdata[35]", "m_axi_wdata[36]", "m_axi_wdata[37]", "m_axi_wdata[38]", "m_axi_wdata[39]", "m_axi_wdata[40]", "m_axi_wdata[41]", "m_axi_wdata[42]", "m_axi_wdata[43]", "m_axi_wdata[44]", "m_axi_wdata[45]", "m_axi_wdata[46]", "m_axi_wdata[47]", "m_axi_wdata[48]", "m_axi_wdata[49]", "m_axi_wdata[50]", "m_axi_wdata[51]", "m_axi_wdata[52]", "m_axi_wdata[53]", "m_axi_wdata[54]", "m_axi_wdata[55]", "m_axi_wdata[56]", "m_axi_wdata[57]", "m_axi_wdata[58]", "m_axi_wdata[59]", "m_axi_wdata[60]", "m_axi_wdata[61]", "m_axi_wdata[62]", "m_axi_wdata[63]"]
+reason = "bits 63 to 24 of the flag write are the zero extension of the 24-bit sequence number"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wlast", "cevt_data[32]", "cevt_data[33]", "cevt_data[34]", "cevt_data[35]", "cevt_data[36]", "cevt_data[37]", "cevt_data[38]", "cevt_data[39]", "cevt_data[40]", "cevt_data[41]", "cevt_data[42]", "cevt_data[43]", "cevt_data[44]", "cevt_data[45]", "cevt_data[46]", "cevt_data[47]", "cevt_data[48]", "cevt_data[49]", "cevt_data[50]", "cevt_data[51]", "cevt_data[52]", "cevt_data[53]", "cevt_data[54]", "cevt_data[55]", "cevt_data[56]", "cevt_data[57]", "cevt_data[58]", "cevt_data[59]", "cevt_data[60]", "cevt_data[61]", "cevt_data[62]", "cevt_data[63]"]
+reason = "a burst's length is taken from AWLEN, so WLAST is not read; bits 63 to 32 of a completion event are reserved"
 
 [power]
 workload = "test=workload"
