@@ -11,6 +11,7 @@ database = os.environ["DATABASE"]
 pin_order = os.environ["PIN_ORDER"]
 max_layer = os.environ["MAX_LAYER"]
 halo_um = float(os.environ["HALO"])
+halo_y_um = float(os.environ.get("HALO_Y", os.environ["HALO"]))
 chain_file = os.environ.get("CHAIN_FILE", "")
 
 db = odb.dbDatabase.create()
@@ -79,6 +80,7 @@ report("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", firs
 
 # check macros lie inside the core and keep their halo clear
 halo = int(round(halo_um * units))
+halo_y = int(round(halo_y_um * units))
 inside = all(core.xMin() <= inst.getBBox().xMin() and inst.getBBox().xMax() <= core.xMax()
              and core.yMin() <= inst.getBBox().yMin() and inst.getBBox().yMax() <= core.yMax() for inst in macros)
 report("macros_inside", inside, f"{len(macros)} macros inside the core")
@@ -90,9 +92,9 @@ for macro in macros:
             continue
         other = cell.getBBox()
         if (other.xMax() > box.xMin() - halo and other.xMin() < box.xMax() + halo
-                and other.yMax() > box.yMin() - halo and other.yMin() < box.yMax() + halo):
+                and other.yMax() > box.yMin() - halo_y and other.yMin() < box.yMax() + halo_y):
             intruders.append(f"{cell.getName()} near {macro.getName()}")
-report("keepouts", not intruders, f"{len(intruders)} cells inside a {halo_um} um macro halo" + (f", first {intruders[0]}" if intruders else ""))
+report("keepouts", not intruders, f"{len(intruders)} cells inside the macro halos ({halo_um} um, {halo_y_um} um north and south)" + (f", first {intruders[0]}" if intruders else ""))
 
 # check macro orientation against the data flow
 if level == "stq_slice":
