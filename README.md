@@ -38,6 +38,13 @@ The specification is in `doc/specification.rst`, every port and register in
 The design is not signed off. Every open item stands in `signoff/pending` with its
 figure.
 
+## RTL freeze
+
+The RTL is frozen at commit 67f07a7, after the first whole sign-off run of the
+slice called for no RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in `runs/`. Coverage runs in CI
+from the freeze on.
+
 ## Building and testing
 
 The test command, which CI runs, is
