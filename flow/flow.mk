@@ -22,6 +22,11 @@ SLVT_SS_LIBS := $(call lib_files,SLVT,SS)
 SLVT_FF_LIBS := $(call lib_files,SLVT,FF)
 LVT_TT_LIBS := $(call lib_files,LVT,TT)
 SLVT_TT_LIBS := $(call lib_files,SLVT,TT)
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The kit's SRAMs have no layout, so they stay black boxes in the GDS
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # Cells kept out of synthesis and repair: flops without a scan twin, negative-edge and
 # asynchronous flops, latches, scan flops and clock gates (placed by script or RTL only),
@@ -47,6 +52,11 @@ stq_slice_FLOORPLAN := ASPECT=1.6 UTILIZATION=0.53 CORE_MARGIN=1.7 MIN_CORE_HEIG
 stq_slice_MACROS := COUNTER_COLUMN=0.38 POOL_COLUMN=0.59 POOL_CHANNEL=9.0
 stq_slice_ROUTING := MIN_LAYER=M2 MAX_LAYER=M6
 stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
+stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+  CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= HOLD_MARGIN=6
+stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25
+stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
 stq_slice_VIEW_SS :=
 stq_slice_VIEW_FF :=
@@ -64,10 +74,16 @@ stq_top_FLOORPLAN := CHANNEL=6.0 CORE_MARGIN=1.7 STRIP_UTILIZATION=0.50 WEST_SHA
 stq_top_MACROS :=
 stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
 stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_top_SCAN := SCAN_CHAINS="core_clk:36-42 ring_clk:43" SCAN_BLOCKS=stq_slice SCAN_LIMIT=600
+stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+  CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_SUMMARY=$(BUILD)/stq_slice/reports/final_summary.txt HOLD_MARGIN=6
+stq_top_ROUTE := LAYER_ADJUSTMENT=0.25
+stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
 stq_top_VIEW_TT = $(BUILD)/stq_slice/stq_slice_tt.lib
-stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF) $(stq_top_VIEW_TT)
+stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF) $(stq_top_VIEW_TT) \
+  $(BUILD)/stq_slice/reports/final_summary.txt
 
 # Environment of a stage: the level, its views and its settings
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
@@ -76,7 +92,19 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
   LIBS_FF="$(LVT_FF_LIBS) $(SLVT_FF_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_FF)" \
   LIBS_TT="$(LVT_TT_LIBS) $(SLVT_TT_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_TT)" \
   SDC=$($(1)_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  $($(1)_FLOORPLAN) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE)
+  $($(1)_FLOORPLAN) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE) $($(1)_SCAN) $($(1)_CLOCK) $($(1)_ROUTE)
+
+# An OpenROAD stage of level $(1): stage $(2) reads the database of stage $(3)
+define openroad_stage
+$$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	@echo "== $(1): $(4)"
+	@/usr/bin/time -f "$(1) $(2): %e s" -o $$(@D)/logs/$(2).time \
+	  env $$($(1)_SETTINGS) $$(OPENROAD) -log $$(@D)/logs/$(2).log flow/$(2).tcl
+	@cat $$(@D)/logs/$(2).time
+endef
 
 # Stages of one level. Each stage's stamp holds a hash of its inputs' content and of
 # the stage's settings, and is rewritten only when that hash changes.
@@ -129,22 +157,45 @@ $$($(1)_DIR)/grid.odb: $$($(1)_DIR)/grid.stamp
 	@echo "== $(1): power grid"
 	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/grid.log flow/grid.tcl
 
-$$($(1)_DIR)/place.stamp: FORCE | $$($(1)_DIR)/grid.odb $$($(1)_VIEWS)
-	@$(STAMP) $$@ $$($(1)_DIR)/grid.odb $$($(1)_VIEWS) flow/place.tcl flow/libs.tcl $$($(1)_SDC_FILES) -- $$($(1)_ROUTING) $$($(1)_PLACE) "$(DONT_USE_CELLS)"
-$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
-	@echo "== $(1): placement and repair"
-	@/usr/bin/time -f "$(1) place: %e s" -o $$(@D)/logs/place.time \
-	  env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/place.log flow/place.tcl
-	@cat $$(@D)/logs/place.time
+$$($(1)_DIR)/global_place.stamp: FORCE | $$($(1)_DIR)/grid.odb $$($(1)_VIEWS)
+	@$(STAMP) $$@ $$($(1)_DIR)/grid.odb $$($(1)_VIEWS) flow/global_place.tcl flow/libs.tcl $$($(1)_SDC_FILES) -- $$($(1)_ROUTING) $$($(1)_PLACE) "$(DONT_USE_CELLS)"
+$$($(1)_DIR)/global_place.odb: $$($(1)_DIR)/global_place.stamp
+	@echo "== $(1): global placement"
+	@/usr/bin/time -f "$(1) global_place: %e s" -o $$(@D)/logs/global_place.time \
+	  env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/global_place.log flow/global_place.tcl
+	@cat $$(@D)/logs/global_place.time
+
+$$($(1)_DIR)/scan.stamp: FORCE | $$($(1)_DIR)/global_place.odb
+	@$(STAMP) $$@ $$($(1)_DIR)/global_place.odb flow/scan.py -- $$($(1)_SCAN)
+$$($(1)_DIR)/scan.odb: $$($(1)_DIR)/scan.stamp
+	@echo "== $(1): scan insertion"
+	@set -o pipefail; env $$($(1)_SETTINGS) $(ODB_PYTHON) flow/scan.py 2>&1 | tee $$(@D)/logs/scan.log
+$$($(1)_DIR)/chains.json: $$($(1)_DIR)/scan.odb
+
+$$(eval $$(call openroad_stage,$(1),place,scan,placement repair))
+$$(eval $$(call openroad_stage,$(1),cts,place,clock tree and timing repair))
+$$(eval $$(call openroad_stage,$(1),global_route,cts,global route and repair))
+$$(eval $$(call openroad_stage,$(1),route,global_route,detailed route))
+$$(eval $$(call openroad_stage,$(1),final,route,fill and final views))
+
+$$($(1)_DIR)/gds.stamp: FORCE | $$($(1)_DIR)/final.odb $$($(1)_BLOCK_GDS)
+	@$(STAMP) $$@ $$($(1)_DIR)/final.def flow/gds.py $(CELL_GDS) $$($(1)_BLOCK_GDS) -- "$(GDS_ALLOW_EMPTY)"
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
+	@echo "== $(1): GDS"
+	@set -o pipefail; /usr/bin/time -f "$(1) gds: %e s" -o $$(@D)/logs/gds.time \
+	  env $$($(1)_SETTINGS) KLAYOUT_TECH=$(KIT)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \
+	  BLOCK_GDS="$$($(1)_BLOCK_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(GDS_PYTHON) flow/gds.py 2>&1 | tee $$(@D)/logs/gds.log
+	@cat $$(@D)/logs/gds.time
 endef
 
 $(eval $(call level_rules,stq_slice))
 $(eval $(call level_rules,stq_top))
 
-# Abstract of the placed slice: one LEF and one Liberty view per corner, each corner in
+# Abstract of the routed slice: one LEF and one Liberty view per corner, each corner in
 # a session of its own, because a session with both gives every view the slow arcs.
-$(BUILD)/stq_slice/abstract.stamp: FORCE | $(BUILD)/stq_slice/place.odb
-	@$(STAMP) $@ $(BUILD)/stq_slice/place.odb flow/abstract.tcl flow/libs.tcl $(stq_slice_SDC_FILES)
+$(BUILD)/stq_slice/abstract.stamp: FORCE | $(BUILD)/stq_slice/final.odb
+	@$(STAMP) $@ $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.spef flow/abstract.tcl flow/libs.tcl $(stq_slice_SDC_FILES)
 $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
 	@echo "== stq_slice: abstract"
 	@env $(stq_slice_SETTINGS) CORNER=ss $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ss.log flow/abstract.tcl
@@ -155,21 +206,11 @@ $(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)
 .DELETE_ON_ERROR:
 
 # targets
-.PHONY: FORCE slice-synth slice-floorplan slice-macros slice-pins slice-taps slice-grid slice-place slice-abstract \
-  top-synth top-floorplan top-macros top-pins top-taps top-grid top-place
+LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route
+.PHONY: FORCE slice-abstract slice-final top-final $(foreach stage,$(LEVEL_STAGES),slice-$(stage) top-$(stage))
 FORCE:
-slice-synth: $(BUILD)/stq_slice/synth.odb
-slice-floorplan: $(BUILD)/stq_slice/floorplan.odb
-slice-macros: $(BUILD)/stq_slice/macros.odb
-slice-pins: $(BUILD)/stq_slice/pins.odb
-slice-taps: $(BUILD)/stq_slice/taps.odb
-slice-grid: $(BUILD)/stq_slice/grid.odb
-slice-place: $(BUILD)/stq_slice/place.odb
+$(foreach stage,$(LEVEL_STAGES),$(eval slice-$(stage): $(BUILD)/stq_slice/$(subst -,_,$(stage)).odb))
+$(foreach stage,$(LEVEL_STAGES),$(eval top-$(stage): $(BUILD)/stq_top/$(subst -,_,$(stage)).odb))
+slice-final: $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.gds
 slice-abstract: $(BUILD)/stq_slice/stq_slice.lef
-top-synth: $(BUILD)/stq_top/synth.odb
-top-floorplan: $(BUILD)/stq_top/floorplan.odb
-top-macros: $(BUILD)/stq_top/macros.odb
-top-pins: $(BUILD)/stq_top/pins.odb
-top-taps: $(BUILD)/stq_top/taps.odb
-top-grid: $(BUILD)/stq_top/grid.odb
-top-place: $(BUILD)/stq_top/place.odb
+top-final: $(BUILD)/stq_top/final.odb $(BUILD)/stq_top/final.gds

@@ -1,0 +1,173 @@
+# Clock tree
+read_db $::env(BUILD_DIR)/place.odb
+source flow/libs.tcl
+source flow/report.tcl
+source $::env(KIT)/setRC.tcl
+read_checked_sdc
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# Estimate clock wires as M5, the middle of the clock layers. The platform's figure for
+# clock wires (51 ohm/um) is nearly three times M5's, and would inflate the tree.
+set_wire_rc -clock -layer M5
+
+# Take the hardened blocks' clock pins off their nets. The tree builder would put them on
+# one tree with the clock gates and pad every gate to the blocks' internal latency.
+set block [ord::get_db_block]
+set block_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BLOCKS)} {
+    continue
+  }
+  foreach pin $::env(CTS_BLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    dict lappend block_pins [[$iterm getNet] getName] $iterm
+    $iterm disconnect
+  }
+}
+
+# Build the tree in LVT, with double spacing on the nets above the leaves
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets
+
+# Feed the blocks' clock pins from a branch of their own on the clock root: a buffer at the
+# centre of the pins, one for each half of the column, and one beside each pin. The tree
+# builder stops on this branch (CTS-0065), and four sinks need no more than this.
+proc pin_location {iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {[$box xMin] / double($units) - 3.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set branch_roots [dict create]
+dict for {root iterms} $block_pins {
+  set net [$block findNet $root]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $root -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+    -location [centre $iterms] -buffer_name ${root}_blocks_root -net_name ${root}_blocks
+  set branch [[lindex $iterms 0] getNet]
+  dict set branch_roots $root [[[$branch getFirstOutput] getInst] getName]
+
+  # Put a buffer beside each pin, then one over each half of the column
+  set leaves {}
+  foreach iterm $iterms {
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$branch getName] -load_pins [sta_pin $iterm] \
+      -location [pin_location $iterm] -buffer_name ${root}_block_leaf -net_name ${root}_block_leaf
+    lappend leaves [list [lindex [pin_location $iterm] 1] [[[$iterm getNet] getFirstOutput] getInst] $iterm]
+  }
+  set leaves [lsort -real -index 0 $leaves]
+  set half [expr {[llength $leaves] / 2}]
+  if {$half > 1} {
+    foreach group [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
+      set loads [lmap leaf $group {get_pins [[lindex $leaf 1] getName]/A}]
+      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$branch getName] -load_pins $loads \
+        -location [centre [lmap leaf $group {lindex $leaf 2}]] -buffer_name ${root}_block_half -net_name ${root}_block_half
+    }
+  }
+}
+# Legalize the tree. Buffers that the tree builder drops over a hardened block may need
+# to move far to reach a row.
+estimate_parasitics -placement
+detailed_placement -max_displacement 150
+
+# Time the tree from here on, with port budgets against the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Balance each block branch against the level's own registers at SS: the block's registers,
+# at the pin's arrival plus the block's own insertion delay, should see the clock when the
+# level's registers do. Delay whichever side is early, one root buffer at a time.
+proc mean_latency {clock} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend times [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc pin_arrival {pin clock} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrival $clock ss]]
+}
+if {[dict size $block_pins]} {
+  set insertion [dict create]
+  set handle [open $::env(CTS_BLOCK_SUMMARY)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)_latency_ss_ps (\S+)$} $line -> clock value]} {
+      dict set insertion $clock $value
+    }
+  }
+  close $handle
+  dict for {root iterms} $block_pins {
+    set clock [get_name [get_clocks $root]]
+    set pins {}
+    foreach iterm $iterms {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    for {set round 0} {$round < 30} {incr round} {
+      set level [mean_latency $clock]
+      set blocks [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin $clock}]] / [llength $pins]}]
+      set offset [expr {$level - $blocks - [dict get $insertion $clock]}]
+      puts [format "cts: %s: registers %.1f ps, block pins %.1f ps, block insertion %.1f ps, offset %.1f ps" \
+        $clock $level $blocks [dict get $insertion $clock] $offset]
+      if {abs($offset) < 12.0} {
+        break
+      }
+      # Find the input on the root net that leads to the blocks
+      set head [$block findInst [dict get $branch_roots $root]]
+      while {[[[$head findITerm A] getNet] getName] ne $root} {
+        set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+      }
+      set head_pin [get_pins [$head getName]/A]
+      if {$offset > 0} {
+        set loads [list $head_pin]
+      } else {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
+          if {[get_full_name $pin] ne [get_full_name $head_pin]} {
+            lappend loads $pin
+          }
+        }
+      }
+      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $root -load_pins $loads \
+        -buffer_name ${root}_delay_$round -net_name ${root}_delay_$round
+      estimate_parasitics -placement
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_skew -setup -scenes ss -digits 1
+
+# Repair setup with SLVT allowed, then hold in LVT at both corners. Scan shift paths are
+# timed here as well, because the SI pins keep their checks with scan_en held low.
+unset_dont_use $slvt_cells
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+
+write_db $::env(BUILD_DIR)/cts.odb

@@ -1,0 +1,40 @@
+# Fill and final views
+read_db $::env(BUILD_DIR)/route.odb
+source flow/libs.tcl
+source flow/report.tcl
+source $::env(KIT)/setRC.tcl
+read_checked_sdc
+
+# Fill the rows with plain fillers. Decaps carry M1 that could touch the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Write the views before extraction, which drops the router's patches
+set build $::env(BUILD_DIR)
+write_db $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# Extract and read the parasitics at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner ss $build/final.spef
+read_spef -corner ff $build/final.spef
+
+# Time the final design with port budgets against the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef -corner ss $build/final.spef
+read_spef -corner ff $build/final.spef
+write_sdc $build/final.sdc
+report_stage final

@@ -1,0 +1,60 @@
+# Global route
+read_db $::env(BUILD_DIR)/cts.odb
+source flow/libs.tcl
+source flow/report.tcl
+source $::env(KIT)/setRC.tcl
+read_checked_sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# Route, and stop on overflow
+set reports $::env(BUILD_DIR)/reports
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
+set overflow -1
+foreach line [split $route_messages "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow < 0} {
+  error "the global router's congestion table was not found"
+}
+estimate_parasitics -global_routing
+
+# Repair with the routed parasitics, setup first with SLVT allowed, then hold
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize what repair moved and route the nets that changed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair hold once more, because legalizing the first round's buffers takes several ps
+# from the short scan shift paths
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage global_route [dict create overflow $overflow]
+
+write_db $::env(BUILD_DIR)/global_route.odb

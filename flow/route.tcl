@@ -1,0 +1,38 @@
+# Detailed route
+read_db $::env(BUILD_DIR)/global_route.odb
+source flow/libs.tcl
+source flow/report.tcl
+source $::env(KIT)/setRC.tcl
+read_checked_sdc
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+set reports $::env(BUILD_DIR)/reports
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Count the router's violations and check every net is routed
+set violations 0
+set handle [open $reports/route_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $handle
+puts "router violations: $violations"
+write_db $::env(BUILD_DIR)/route.odb
+
+# Time the routed design on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+set spef $::env(BUILD_DIR)/route.spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+report_stage route [dict create router_violations $violations]
