@@ -51,7 +51,7 @@ their hold figures are not repaired and say little. Area is the outline.
      - 144.7 x 90.5
    * - route-1
      - ``stq_slice``
-     - 4136fb6
+     - 630207a
      - GDS, whole sign-off run
      - +18.1
      - 0

@@ -23,17 +23,18 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice +33.2 ps, top +28.2 ps after placement, ideal clocks | place-2 and place-1, f01816c |
-| hold | at SS and FF | not yet judged after a clock tree | |
-| doorbells per cycle | 4.0 | 4.000 | bench `workload`, RTL, 290dae8 |
-| descriptors per cycle | 4.0 | 4.000 | bench `workload`, RTL, 290dae8 |
-| doorbell-to-descriptor latency | at most 12 core cycles | 11 (RTL); the final netlist is not simulated yet | bench `latency`, RTL, 290dae8 |
-| slice utilization | 53% | 48.2% placed, before scan and repair | place-2, f01816c |
-| slice outline | width 1.6 times height | 144.72 x 90.45 um (1.600) | place-2, f01816c |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice routed: +18.1 ps (sign-off); top: +28.2 ps after placement, ideal clocks | route-1, 630207a; place-1, f01816c |
+| hold | at SS and FF | slice: -2.4 ps at FF on five scan shift endpoints; top: not closed, its clock tree leaves about -67 ps after repair runs out of buffers | route-1, 630207a |
+| doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
+| descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
+| doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; at most 12 on the slice's synthesized and final netlists (gate simulation); the top's final netlist does not exist yet | bench `latency`; route-1 |
+| slice utilization | 53% | 54.1% after routing | route-1, 630207a |
+| slice outline | width 1.6 times height | 144.72 x 90.45 um (1.600) | route-1, 630207a |
 | plain channels between slices | at most 12 um | 6.0 um | place-1, f01816c |
-| SLVT share | at most 32% per level | 0% in the slice and the top | place-2 and place-1, `make check-slvt` |
-| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | not yet run | |
-| sign-off | SIGNOFF PASS at both levels | not signed off: only the function and early checks have run | `make ci` |
+| SLVT share | at most 32% per level | 0% in the slice and the top | route-1; place-1 |
+| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | slice alone 0.554% (VDD) and 0.588% (VSS) at 1.0 times, against its 0.5% share; the top is not routed | route-1, 630207a |
+| slice power at the peak workload | (for IR) | 15.3 mW | route-1 |
+| sign-off | SIGNOFF PASS at both levels | slice: 20 checks pass, 5 open (IR, hold, clock slew, pool clock-gate slew, record); top: not routed | `signoff/pending` |
 
 The design is not signed off. Every open item stands in `signoff/pending` with its
 figure.
