@@ -1,0 +1,54 @@
+Top clock tree 1: hold repair runs out of buffers
+=================================================
+
+The top was taken from placement into the clock-tree stage with the routed
+slice's views. The stage stopped in hold repair::
+
+    [INFO RSZ-0032] Inserted 4433 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+        final |  0 |  4433 |  0 |  +0.8% | -113.931 | -6328.564 | g_egress[3].u_lane.skid_valid_reg/SI
+
+The tree builder's own report showed why::
+
+    Clock core_clk
+      769.9 source latency g_egress[0].u_lane.skid_valid_reg/CLK ^
+     -283.9 target latency u_slice0/core_clk ^
+      519.0 setup skew
+
+The tree builder puts the four slices and the 44 clock gates on one macro tree,
+and balances the register tree against it by a chain of 18 delay buffers at the
+register tree's root (about 430 ps). The top's registers then reach their clock
+about 900 ps after the pin, while the slices' registers reach it at about 660 ps
+(their pin at 350 ps plus the slice's own 311 ps insertion delay, run route-1).
+Every path out of a slice into a top register, and every scan path between flops
+on the two trees, then misses hold by up to 170 ps before repair.
+
+Two further runs read the same cause from other sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold WNS after repair (ps)
+     - Outcome
+   * - cts-top-1a
+     - none (as above)
+     - -113.9
+     - buffer limit reached
+   * - cts-top-1b
+     - the first 10 of the 19 root delay buffers bypassed after the tree, to bring
+       the register tree to the slices' arrival
+     - -273.9
+     - worse: the clock gates, which sit on the macro tree, then drift from the
+       plain registers behind them
+   * - cts-top-1c
+     - the slices' clock pins taken off the tree during the build and hung on it
+       afterwards at the slices' insertion delay
+     - -67.2
+     - buffer limit reached
+
+Run cts-top-1b was dropped. The fix that follows from these runs is to keep the
+clock gates on the register tree and to hang the slices where the tree's arrival
+plus the slice's insertion delay meets the top's registers. Until then the top is
+not routed, and hold at the top is open.
