@@ -52,3 +52,13 @@ ci-flow:
 	@signoff run signoff/stq_slice.toml --early build/stq_slice/place.odb --out build/ci/slice_early -j 4
 	@$(MAKE) --no-print-directory top-synth
 	@signoff run signoff/stq_top.toml --early build/stq_top/synth.v --out build/ci/top_early -j 4
+
+# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+.PHONY: views signoff
+views: slice-abstract top-final
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's checks
+signoff: views
+	signoff run signoff/stq_slice.toml
+	signoff run signoff/stq_top.toml
+	$(MAKE) --no-print-directory checks

@@ -52,15 +52,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, `signoff` on the sources, the testbench and
-mutants at both levels, the slice's flow through global placement with the
-floorplan check, and `signoff --early` on the placed slice and the synthesized top.
+It runs the reference model's tests, `signoff` on the sources, the testbench,
+coverage and mutants at both levels, the slice's flow with the floorplan and scan
+check, and `signoff --early` on the placed slice and the synthesized top. The top's
+netlist is synthesized against the routed slice's views, so CI routes the slice and
+takes about 50 minutes.
 
 | target | what it does |
 |---|---|
 | `make slice-place`, `make top-place` | the flow through placement |
-| `make model` | the Murphi models of the sequencing protocol (outside CI) |
+| `make slice-final`, `make top-final` | the flow to GDS |
+| `make views` | the hand-off views of both levels |
+| `make signoff` | every level to GDS, the sign-off command at both levels, and the project's checks |
+| `make checks` | the project's own checks (reset X-state, SLVT share, scan shift, flat timing, per-instance IR) |
 | `make check-floorplan` | floorplan and scan targets of the placed slice |
+| `make model` | the Murphi models of the sequencing protocol (outside CI) |
 
 ## Tools
 
