@@ -203,6 +203,9 @@ $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
 	@env $(stq_slice_SETTINGS) CORNER=tt $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_tt.log flow/abstract.tcl
 $(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)/stq_slice/stq_slice_tt.lib: $(BUILD)/stq_slice/stq_slice.lef
 
+# The slice's final report, which the top's clock tree reads, comes with its final database
+$(BUILD)/stq_slice/reports/final_summary.txt: $(BUILD)/stq_slice/final.odb ;
+
 .DELETE_ON_ERROR:
 
 # targets
