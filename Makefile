@@ -47,11 +47,16 @@ ci-slice-function:
 ci-top-function:
 	@signoff run signoff/stq_top.toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/top_function -j 3
 
+# The top's early run takes a netlist synthesized with the slices as black boxes, so
+# that CI need not route the slice for its views; paths into and out of the slices are
+# then left to the whole run.
 ci-flow:
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
 	@signoff run signoff/stq_slice.toml --early build/stq_slice/place.odb --out build/ci/slice_early -j 4
-	@$(MAKE) --no-print-directory top-synth
-	@signoff run signoff/stq_top.toml --early build/stq_top/synth.v --out build/ci/top_early -j 4
+	@mkdir -p build/ci/stq_top/logs build/ci/stq_top/reports
+	@echo "== stq_top: synthesis for the early run"
+	@$(call synth_env,stq_top) BUILD_DIR=build/ci/stq_top yosys -q -l build/ci/stq_top/logs/synth.log -c flow/synth.tcl
+	@signoff run signoff/stq_top.toml --early build/ci/stq_top/synth.v --out build/ci/top_early -j 4
 
 # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 .PHONY: views signoff

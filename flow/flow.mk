@@ -106,6 +106,12 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@cat $$(@D)/logs/$(2).time
 endef
 
+# Synthesis settings of a level
+synth_env = env $($(1)_SETTINGS) RTL_FILES="$($(1)_RTL)" BLACKBOX_MODULES="$($(1)_BLACKBOXES)" \
+  SYNTH_LIBS="$(LVT_SS_LIBS)" MACRO_LIBS="$($(1)_SYNTH_LIBS)" CLOCK_PERIOD=1111 \
+  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD=3.898 BUFFER="BUFx2_ASAP7_75t_L A Y" \
+  TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L"
+
 # Stages of one level. Each stage's stamp holds a hash of its inputs' content and of
 # the stage's settings, and is rewritten only when that hash changes.
 define level_rules
@@ -118,11 +124,7 @@ $$($(1)_DIR)/synth.odb: $$($(1)_DIR)/synth.stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): synthesis"
 	@/usr/bin/time -f "$(1) synth: %e s" -o $$(@D)/logs/synth.time \
-	  env $$($(1)_SETTINGS) RTL_FILES="$$($(1)_RTL)" BLACKBOX_MODULES="$$($(1)_BLACKBOXES)" \
-	  SYNTH_LIBS="$(LVT_SS_LIBS)" MACRO_LIBS="$$($(1)_SYNTH_LIBS)" CLOCK_PERIOD=1111 \
-	  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD=3.898 BUFFER="BUFx2_ASAP7_75t_L A Y" \
-	  TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L" \
-	  yosys -q -l $$(@D)/logs/synth.log -c flow/synth.tcl
+	  $$(call synth_env,$(1)) yosys -q -l $$(@D)/logs/synth.log -c flow/synth.tcl
 	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/link.log flow/link.tcl
 	@cat $$(@D)/logs/synth.time
 

@@ -54,9 +54,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff` on the sources, the testbench,
 coverage and mutants at both levels, the slice's flow with the floorplan and scan
-check, and `signoff --early` on the placed slice and the synthesized top. The top's
-netlist is synthesized against the routed slice's views, so CI routes the slice and
-takes about 50 minutes.
+check, and `signoff --early` on the placed slice and on a netlist of the top
+synthesized with the slices as black boxes. It takes about 20 minutes.
 
 | target | what it does |
 |---|---|
