@@ -82,6 +82,7 @@ dict for {root iterms} $block_pins {
     }
   }
 }
+
 # Legalize the tree. Buffers that the tree builder drops over a hardened block may need
 # to move far to reach a row.
 estimate_parasitics -placement
@@ -92,9 +93,55 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Even out the tree's leaves at SS. The tree builder pads each clock gate by its own
+# estimate of the gate's subtree, which left the top's registers spread over 180 ps. Delay
+# the input of every leaf driver whose registers are early against the target percentile
+# of all register arrivals, one buffer at a time.
+proc balance_leaves {clock percentile} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 4} {incr round} {
+    set groups [dict create]
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set time [sta::time_sta_ui [dict get $corners ss]]
+      set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      dict lappend groups [$driver getName] $time
+      lappend times $time
+    }
+    set times [lsort -real $times]
+    set target [lindex $times [expr {int($percentile * ([llength $times] - 1))}]]
+    set added 0
+    dict for {name group} $groups {
+      set mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+      if {$mean > $target - $::env(CTS_LEAF_STEP)} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$inst findITerm $input] getNet]
+      insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [$net getName] -load_pins [get_pins $name/$input] \
+        -buffer_name ${name}_balance -net_name ${name}_balance
+      incr added
+    }
+    puts [format "cts: %s: leaf round %d, target %.1f ps, %d leaf drivers delayed" $clock $round $target $added]
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+if {$::env(CTS_LEAF_PERCENTILE) > 0} {
+  foreach clock [get_clocks *] {
+    balance_leaves [get_name $clock] $::env(CTS_LEAF_PERCENTILE)
+  }
+  detailed_placement -max_displacement 150
+  estimate_parasitics -placement
+}
+
 # Balance each block branch against the level's own registers at SS: the block's registers,
 # at the pin's arrival plus the block's own insertion delay, should see the clock when the
-# level's registers do. Delay whichever side is early, one root buffer at a time.
+# level's registers do. Delay whichever side is early, one root buffer at a time, until
+# the two lie within half a root buffer's delay.
 proc mean_latency {clock} {
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {

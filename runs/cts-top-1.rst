@@ -52,3 +52,42 @@ Run cts-top-1b was dropped. The fix that follows from these runs is to keep the
 clock gates on the register tree and to hang the slices where the tree's arrival
 plus the slice's insertion delay meets the top's registers. Until then the top is
 not routed, and hold at the top is open.
+
+Top clock tree 2: the slices off the tree, then global route
+-------------------------------------------------------------
+
+With the slices' clock pins taken off the tree during the build and hung on it
+afterwards where the tree's arrival plus the slice's insertion delay (311 ps at SS,
+run route-1) meets the top's registers, hold repair finished within its buffer
+limit. The top then routed globally without overflow (run route-top-0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global route
+   * - setup WNS at SS (ps)
+     - +16.5
+     - +3.2
+   * - hold WNS at SS (ps)
+     - -46.9
+     - +9.8
+   * - hold WNS at FF (ps)
+     - -50.4
+     - -9.7
+   * - core clock latency and skew at SS (ps)
+     - 474.6, 105.9
+     - 494.8, 128.4
+   * - cells
+     -
+     - 24,408
+   * - overflow
+     -
+     - 0
+
+This run is not reproducible from a commit: its clock-tree stage was an
+intermediate version of ``flow/cts.tcl`` between the commits that hold the first
+block-aware tree and the leaf balancing that followed. Detailed routing of the
+top had started but had not ended when the session stopped, so the top has no
+GDS and no whole sign-off run yet.
