@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 set reports $::env(BUILD_DIR)/reports
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Count the router's violations and check every net is routed
+# Count the router's violations
 set violations 0
 set handle [open $reports/route_drc.rpt]
 foreach line [split [read $handle] "\n"] {

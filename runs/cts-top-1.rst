@@ -88,6 +88,34 @@ limit. The top then routed globally without overflow (run route-top-0):
 
 This run is not reproducible from a commit: its clock-tree stage was an
 intermediate version of ``flow/cts.tcl`` between the commits that hold the first
-block-aware tree and the leaf balancing that followed. Detailed routing of the
-top had started but had not ended when the session stopped, so the top has no
-GDS and no whole sign-off run yet.
+block-aware tree and the leaf balancing that followed.
+
+Route-top-1: routed top
+-----------------------
+
+With the committed clock-tree stage (slices on their own balanced branch, leaf
+balancing to the 90th percentile of register arrivals), the top was routed in
+detail and written to GDS with no global-route overflow and no router violation.
+The flow's own timing, with extracted parasitics, still misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS at SS
+     - -16.5 / -16.5 ps (``desc0_ready`` to ``g_egress[0].u_lane.u_skid_gate.u_icg/ENA``)
+   * - hold WNS at SS
+     - -11.7 ps
+   * - hold WNS / TNS at FF
+     - -27.5 / -1127 ps on 280 endpoints
+   * - core clock latency and skew at SS
+     - 477 ps, 106 ps
+   * - cells, utilization
+     - 24,408, 82.4% with the slices as macros
+   * - detailed routing
+     - 3,328 s with 8 threads
+
+The setup miss is the egress lane's ready pin reaching its skid clock gate's
+enable; the hold misses are ungated registers launching into gated branches
+about 65 ps later. No sign-off run of the top has been made on this database.

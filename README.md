@@ -23,8 +23,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice routed: +18.1 ps (sign-off); top: +3.2 ps after global route, flow's own timing | route-1, 630207a; route-top-0 (`runs/cts-top-1.rst`) |
-| hold | at SS and FF | slice: -2.4 ps at FF on five scan shift endpoints (sign-off); top: -9.7 ps at FF after global route, not routed in detail yet | route-1, 630207a; route-top-0 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice routed: +18.1 ps (sign-off); top routed: -16.5 ps on one port path, flow's own timing | route-1, 630207a; route-top-1 (`runs/cts-top-1.rst`) |
+| hold | at SS and FF | slice: -2.4 ps at FF on five scan shift endpoints (sign-off); top routed: -27.5 ps at FF on 280 endpoints | route-1, 630207a; route-top-1 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; at most 12 on the slice's synthesized and final netlists (gate simulation); the top's final netlist does not exist yet | bench `latency`; route-1 |
@@ -34,7 +34,7 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; place-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | slice alone 0.554% (VDD) and 0.588% (VSS) at 1.0 times, against its 0.5% share; the top is not routed | route-1, 630207a |
 | slice power at the peak workload | (for IR) | 15.3 mW | route-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: 20 checks pass, 5 open (IR, hold, clock slew, pool clock-gate slew, record); top: no whole run yet, because it is not routed in detail | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: 20 checks pass, 5 open (IR, hold, clock slew, pool clock-gate slew, record); top: routed to GDS, no whole run made yet | `signoff/pending` |
 
 The design is not signed off. Every open item stands in `signoff/pending` with its
 figure.
