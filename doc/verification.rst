@@ -123,6 +123,7 @@ Known weaknesses
 * Scan is not exercised by the bench. ``make check-scan`` shifts every chain on
   the stitched netlist.
 * The slice's assertions (release queue, tracking FIFO and output overflow, post
-  and read bank collision) fail at time zero when flops start at random values,
-  because their reset guard is itself a flop. The bench's default runs start at
-  zero, and the netlists carry no assertions.
+  and read bank collision) check from the first reset on. A flag with a declaration
+  initializer records that reset, because the reset guard is itself a flop and
+  starts at a random value in the top's gate simulation, where the slice runs as
+  RTL. The netlists carry no assertions.

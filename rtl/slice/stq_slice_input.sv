@@ -171,9 +171,17 @@ module stq_slice_input
     post_entry_data <= post_data;
   end
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(reinject_valid & replay_valid));
       assert (!(db_accept & skid_valid));
     end

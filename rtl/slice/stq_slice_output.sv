@@ -115,9 +115,17 @@ module stq_slice_output
   assign track_stream = output_stream;
   assign track_seq = output_seq;
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(fetch_valid & ~output_load & (buffer_count == 2'(BUFFER_ENTRIES))));
     end
   end

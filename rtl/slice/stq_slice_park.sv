@@ -197,9 +197,17 @@ module stq_slice_park
     end
   end
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert ((take_slots & (take_slots - 1'b1)) == '0);
       assert (!(insert & (result_setup | result_release)));
     end

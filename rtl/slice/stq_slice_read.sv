@@ -221,9 +221,17 @@ module stq_slice_read
 
   assign fetch_data = fetch_bank ? pool_data[1] : pool_data[0];
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(issue & conflict));
       assert (!(issue & (outstanding == 3'd4)));
     end

@@ -92,9 +92,17 @@ module stq_slice_release
   assign head_first = slot_first[head];
   assign head_last = slot_last[head];
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(push & ~pop & (count == 4'(RELEASE_ENTRIES))));
       assert (!(pop & (count == 4'd0)));
     end

@@ -161,9 +161,17 @@ module stq_slice_track
     crec_data <= {head_status, entry_stream[track_read], entry_seq[track_read]};
   end
 
-  // check invariants
+  // Check invariants once a reset has been seen, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !core_rst) begin
       assert (!(track_push & ~track_pop & (track_count == 6'(TRACK_ENTRIES))));
       assert (!(accept & spare_valid));
     end

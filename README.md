@@ -46,6 +46,10 @@ slice called for no RTL change. From here on an RTL change needs a reason from a
 report, a review or a failing test, and is recorded in `runs/`. Coverage runs in CI
 from the freeze on.
 
+| Change after the freeze | Reason |
+|---|---|
+| The slice's invariant assertions wait for the first reset | The top's gate simulation from random starts failed in every run, because the slice is simulated as RTL there and its assertions fired on the arbitrary state before reset (`signoff-top-1` in `runs/signoff-top-1.rst`) |
+
 ## Building and testing
 
 The test command, which CI runs, is
