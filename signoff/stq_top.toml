@@ -53,6 +53,40 @@ what = "unread_input"
 names = ["s_axi_wlast", "cevt_data[32]", "cevt_data[33]", "cevt_data[34]", "cevt_data[35]", "cevt_data[36]", "cevt_data[37]", "cevt_data[38]", "cevt_data[39]", "cevt_data[40]", "cevt_data[41]", "cevt_data[42]", "cevt_data[43]", "cevt_data[44]", "cevt_data[45]", "cevt_data[46]", "cevt_data[47]", "cevt_data[48]", "cevt_data[49]", "cevt_data[50]", "cevt_data[51]", "cevt_data[52]", "cevt_data[53]", "cevt_data[54]", "cevt_data[55]", "cevt_data[56]", "cevt_data[57]", "cevt_data[58]", "cevt_data[59]", "cevt_data[60]", "cevt_data[61]", "cevt_data[62]", "cevt_data[63]"]
 reason = "a burst's length is taken from AWLEN, so WLAST is not read; bits 63 to 32 of a completion event are reserved"
 
+# Resets: each asynchronous reset pin enters its own reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_reg"]
+reason = "the core reset pin, asserted asynchronously and released through two core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_reg"]
+reason = "the ring reset pin, asserted asynchronously and released through two ring_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_sync_n_reg"]
+reason = "the synchronized ring reset, synchronized again into the core domain to clear the core side of the ring handshake"
+
+# Register ring: ring_clk node against the core-domain registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_reg", "u_ring_node.acknowledge_reg", "u_ring_node.request_reg"]
+reason = "the core-ready flag into the ring domain, and the four-phase handshake's request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address[*]_reg", "u_ring_node.access_write_reg", "u_ring_node.access_data[*]_reg", "u_ring_node.g_stage.stage[*][*]_reg"]
+reason = "the access is held in ring-domain flops from a cycle before the request rises until the acknowledge is seen, the staging words were written by earlier accesses, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold[*]_reg", "u_ring_node.read_error_hold_reg"]
+reason = "the read answer is held in core-domain flops before the acknowledge rises, and the ring side takes it only on the synchronized acknowledge"
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
