@@ -33,6 +33,89 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load -repair_clock_nets
 
+# Buffer long clock wires where a level asks for it. On the top, one leaf of the ring
+# clock spans the slice column, with 143 ps of slew at TT.
+if {[info exists ::env(CTS_MAX_WIRE)]} {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+}
+
+# Move each leaf buffer that stands far from its registers to their middle. Buffers that
+# the tree builder put over an SRAM column were pushed to its far side, and drove 56 um of
+# wire to their registers (80 ps of slew at TT).
+set reach [expr {$::env(CTS_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+set tree_masters $::env(CTS_BUFFERS)
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+      if {[[[$iterm getInst] getMaster] getName] in $tree_masters} {
+        set leaf 0
+      }
+    }
+  }
+  if {!$leaf || ![llength $sinks]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    [$driver getInst] setLocation $x $y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to the middle of their registers"
+
+# Give each register that lies far from its leaf buffer a buffer of its own, where a
+# level asks for it. On the top, the slices' reset copies share a leaf along the column.
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set span [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+  set far {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {![string match clkbuf_* $name] && ![string match wire* $name]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $tree_masters} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $span} {
+        lappend far [list [$net getName] [$iterm getInst] [$iterm getMTerm]]
+      }
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  foreach entry $far {
+    lassign $entry net_name inst mterm
+    lassign [$inst getLocation] sink_x sink_y
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $net_name -load_pins [get_pins [$inst getName]/[$mterm getName]] \
+      -location [list [expr {double($sink_x) / $units}] [expr {double($sink_y) / $units}]] \
+      -buffer_name clkbuf_far -net_name clknet_far
+  }
+  puts "cts: [llength $far] registers far from their leaf buffer given a buffer each"
+}
+
 # Feed the blocks' clock pins from a branch of their own on the clock root: a buffer at the
 # centre of the pins, one for each half of the column, and one beside each pin. The tree
 # builder stops on this branch (CTS-0065), and four sinks need no more than this.
@@ -96,10 +179,11 @@ estimate_parasitics -placement
 # Even out the tree's leaves at SS. The tree builder pads each clock gate by its own
 # estimate of the gate's subtree, which left the top's registers spread over 180 ps. Delay
 # the input of every leaf driver whose registers are early against the target percentile
-# of all register arrivals, one buffer at a time.
+# of all register arrivals, one buffer at a time. A level whose leaves mix early and late
+# registers judges each leaf by its latest register, so that no round delays the target.
 proc balance_leaves {clock percentile} {
   set block [ord::get_db_block]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $::env(CTS_LEAF_ROUNDS)} {incr round} {
     set groups [dict create]
     set times {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
@@ -112,8 +196,11 @@ proc balance_leaves {clock percentile} {
     set target [lindex $times [expr {int($percentile * ([llength $times] - 1))}]]
     set added 0
     dict for {name group} $groups {
-      set mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
-      if {$mean > $target - $::env(CTS_LEAF_STEP)} {
+      set arrival [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+      if {[info exists ::env(CTS_LEAF_GROUP)] && $::env(CTS_LEAF_GROUP) eq "latest"} {
+        set arrival [tcl::mathfunc::max {*}$group]
+      }
+      if {$arrival > $target - $::env(CTS_LEAF_STEP)} {
         continue
       }
       set inst [$block findInst $name]
@@ -132,6 +219,9 @@ proc balance_leaves {clock percentile} {
 }
 if {$::env(CTS_LEAF_PERCENTILE) > 0} {
   foreach clock [get_clocks *] {
+    if {[info exists ::env(CTS_LEAF_CLOCKS)] && [get_name $clock] ni $::env(CTS_LEAF_CLOCKS)} {
+      continue
+    }
     balance_leaves [get_name $clock] $::env(CTS_LEAF_PERCENTILE)
   }
   detailed_placement -max_displacement 150
@@ -208,7 +298,9 @@ report_clock_skew -setup -scenes ss -digits 1
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+  puts "cts: hold repair stopped early ($message); global route and the routed repair go on with it"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,8 +6,10 @@ KIT_LIB_DIR := $(KIT)/lib/NLDM
 PYTHON ?= python3
 STAMP := $(PYTHON) flow/stamp.py
 
-# Pin the thread count, so that every run repeats exactly
+# Pin the thread count, so that every run repeats exactly. The detailed router takes
+# twelve, since it is most of a level's run time and runs alone.
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 ODB_PYTHON := openroad -python -no_splash -exit
 export YOSYS_MAX_THREADS := 8
 
@@ -48,14 +50,14 @@ stq_slice_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakere
 stq_slice_SYNTH_LIBS = $(stq_slice_MACRO_LIBS)
 stq_slice_SDC := constraints/stq_slice_func.sdc
 stq_slice_SDC_FILES := constraints/stq_slice_func.sdc constraints/stq_slice_common.sdc
-stq_slice_FLOORPLAN := ASPECT=1.6 UTILIZATION=0.53 CORE_MARGIN=1.7 MIN_CORE_HEIGHT=84.0 REPAIR_GROWTH=0.10 HALO=2.0
+stq_slice_FLOORPLAN := ASPECT=1.6 UTILIZATION=0.53 CORE_MARGIN=1.7 MIN_CORE_HEIGHT=84.0 REPAIR_GROWTH=0.16 HALO=2.0
 stq_slice_MACROS := COUNTER_COLUMN=0.38 POOL_COLUMN=0.59 POOL_CHANNEL=9.0
 stq_slice_ROUTING := MIN_LAYER=M2 MAX_LAYER=M6
-stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP7_75t_L
 stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
 stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= CTS_LEAF_PERCENTILE=0 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
-  HOLD_MARGIN=6
+  CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
+  CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=6 ECO_HOLD_MARGIN=6
 stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25
 stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
@@ -74,11 +76,13 @@ stq_top_SDC_FILES := constraints/stq_top_func.sdc constraints/stq_top_common.sdc
 stq_top_FLOORPLAN := CHANNEL=6.0 CORE_MARGIN=1.7 STRIP_UTILIZATION=0.50 WEST_SHARE=0.65 MIN_STRIP_LOGIC=8.0 REPAIR_GROWTH=0.10 HALO=3.0
 stq_top_MACROS :=
 stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
-stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32
+stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP7_75t_L
 stq_top_SCAN := SCAN_CHAINS="core_clk:36-42 ring_clk:43" SCAN_BLOCKS=stq_slice SCAN_LIMIT=600
 stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_SUMMARY=$(BUILD)/stq_slice/reports/final_summary.txt \
-  CTS_LEAF_PERCENTILE=0.9 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 HOLD_MARGIN=6
+  CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
+  CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
+  CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4
 stq_top_ROUTE := LAYER_ADJUSTMENT=0.25
 stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
@@ -104,7 +108,7 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"
 	@/usr/bin/time -f "$(1) $(2): %e s" -o $$(@D)/logs/$(2).time \
-	  env $$($(1)_SETTINGS) $$(OPENROAD) -log $$(@D)/logs/$(2).log flow/$(2).tcl
+	  env $$($(1)_SETTINGS) $$(if $$(filter route eco,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
 	@cat $$(@D)/logs/$(2).time
 endef
 
@@ -180,7 +184,8 @@ $$(eval $$(call openroad_stage,$(1),place,scan,placement repair))
 $$(eval $$(call openroad_stage,$(1),cts,place,clock tree and timing repair))
 $$(eval $$(call openroad_stage,$(1),global_route,cts,global route and repair))
 $$(eval $$(call openroad_stage,$(1),route,global_route,detailed route))
-$$(eval $$(call openroad_stage,$(1),final,route,fill and final views))
+$$(eval $$(call openroad_stage,$(1),eco,route,repair on the routed database))
+$$(eval $$(call openroad_stage,$(1),final,eco,fill and final views))
 
 $$($(1)_DIR)/gds.stamp: FORCE | $$($(1)_DIR)/final.odb $$($(1)_BLOCK_GDS)
 	@$(STAMP) $$@ $$($(1)_DIR)/final.def flow/gds.py $(CELL_GDS) $$($(1)_BLOCK_GDS) -- "$(GDS_ALLOW_EMPTY)"
@@ -207,13 +212,20 @@ $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
 	@env $(stq_slice_SETTINGS) CORNER=tt $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_tt.log flow/abstract.tcl
 $(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)/stq_slice/stq_slice_tt.lib: $(BUILD)/stq_slice/stq_slice.lef
 
+# Supply sources of sign-off's IR check: the top's bumps, and the crossings of the slice's
+# supply pins with the top's M7 straps
+.PHONY: sources
+sources: $(BUILD)/stq_top/grid.odb
+	@env BUMPS=$(BUILD)/stq_top/bumps.tsv SOURCES=signoff/stq_top.sources.toml $(PYTHON) flow/ir_sources.py
+	@env DATABASE=$(BUILD)/stq_top/grid.odb SOURCES=signoff/stq_slice.sources.toml $(ODB_PYTHON) flow/slice_sources.py
+
 # The slice's final report, which the top's clock tree reads, comes with its final database
 $(BUILD)/stq_slice/reports/final_summary.txt: $(BUILD)/stq_slice/final.odb ;
 
 .DELETE_ON_ERROR:
 
 # targets
-LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route
+LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route eco
 .PHONY: FORCE slice-abstract slice-final top-final $(foreach stage,$(LEVEL_STAGES),slice-$(stage) top-$(stage))
 FORCE:
 $(foreach stage,$(LEVEL_STAGES),$(eval slice-$(stage): $(BUILD)/stq_slice/$(subst -,_,$(stage)).odb))

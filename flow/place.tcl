@@ -12,7 +12,37 @@ set_dont_use $::env(DONT_USE_CELLS)
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
-# Legalize the wider scan flops
+# Size up each clock gate that drives a macro's clock pin and put it beside the pin. Left
+# where its enable logic pulled it, a single-strength gate drove 30 um of wire over an
+# SRAM, with 0.4 ns of slew at the pin.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$macro getMaster] isBlock]} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2 - $row_height / 2}]
+    if {[$pin xMin] + [$pin xMax] < [$outline xMin] + [$outline xMax]} {
+      set x [expr {[$outline xMin] - [$gate_master getWidth] - $units}]
+    } else {
+      set x [expr {[$outline xMax] + $units}]
+    }
+    $inst setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - $row_height)}]
+    puts "place: [$inst getName] is [$gate_master getName] beside [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# Legalize the wider scan flops and the moved clock gates
 detailed_placement
 estimate_parasitics -placement
 
