@@ -1,5 +1,5 @@
 # Fill and final views
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source flow/libs.tcl
 source flow/report.tcl
 source $::env(KIT)/setRC.tcl

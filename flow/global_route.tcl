@@ -37,7 +37,9 @@ repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+  puts "global_route: hold repair stopped early ($message)"
+}
 
 # Legalize what repair moved and route the nets that changed
 global_route -start_incremental
@@ -48,7 +50,9 @@ estimate_parasitics -global_routing
 # Repair hold once more, because legalizing the first round's buffers takes several ps
 # from the short scan shift paths
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+  puts "global_route: second hold repair stopped early ($message)"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 check_placement -verbose

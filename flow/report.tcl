@@ -116,3 +116,16 @@ proc read_checked_sdc {} {
     error "the constraints leave [llength $unchecked] endpoints unchecked: [lrange $unchecked 0 9]"
   }
 }
+
+# Count the violations in a detailed router's report
+proc router_violations {path} {
+  set violations 0
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+  return $violations
+}

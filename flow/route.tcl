@@ -12,15 +12,7 @@ if {![grt::have_routes]} {
 set reports $::env(BUILD_DIR)/reports
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Count the router's violations
-set violations 0
-set handle [open $reports/route_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $handle
+set violations [router_violations $reports/route_drc.rpt]
 puts "router violations: $violations"
 write_db $::env(BUILD_DIR)/route.odb
 
