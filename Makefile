@@ -63,7 +63,7 @@ ci-flow:
 views: slice-abstract top-final
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's checks
-signoff: views
+signoff: views sources
 	signoff run signoff/stq_slice.toml
 	signoff run signoff/stq_top.toml
 	$(MAKE) --no-print-directory checks

@@ -1,4 +1,4 @@
-include = "signoff/stq_slice.limits.toml"
+include = ["signoff/stq_slice.limits.toml", "signoff/stq_slice.sources.toml"]
 design = "designs/stq_slice.json"
 patience = 4
 
