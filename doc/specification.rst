@@ -378,11 +378,35 @@ Clock gating
 ------------
 
 Clock gating is used throughout, through one wrapper ``stq_clock_gate`` over the kit's
-``ICGx1_ASAP7_75t_L``, with ``scan_en`` as its test enable. The payload registers of
+``ICGx1_ASAP7_75t_L``, with ``scan_en`` as its test enable. The flow sizes the gates of
+SRAM clocks up to ``ICGx4_ASAP7_75t_L``. The payload registers of
 every pipeline stage and each parking entry are gated by their load enable, and each
 SRAM clock by its access enable. Valid and state flops are not gated by their load
 enable, because a gated valid bit would never be cleared. The domain's synchronous reset
 is ORed into every gate enable so that the reset reaches every gated flop.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its trees in LVT with the tree builder, estimating clock wires as
+M5. Gates that clock an SRAM are sized up to ``ICGx4_ASAP7_75t_L`` and placed beside
+the SRAM's clock pin, because a single-strength gate across an SRAM column drove
+0.4 ns of slew into the pin. After the tree is built, a leaf buffer that lies more
+than 15 um from the middle of its registers is moved there. The leaves are then
+balanced at SS: every leaf driver whose registers reach the clock more than 15 ps
+before the 98th percentile of all register arrivals gets one BUFx2 at its input, for
+up to eight rounds in the slice and twelve in the top.
+
+The slice's insertion delay, from its ``core_clk`` pin to the mean of its
+registers, is about 290 ps at SS and 170 ps at FF (the final figures are in
+``runs/runs.rst``), and its ``ring_clk`` insertion about 65 ps at SS. The slice's
+Liberty views carry these delays. The top's tree keeps the slices' clock pins off
+its own tree and feeds them from a branch of their own on the clock root, with one
+buffer beside each pin, and delays that branch or the rest of the root until the
+slices' registers, at the pin arrival plus the slice's insertion delay, meet the
+top's registers within about 12 ps. In the top only ``core_clk`` is balanced leaf by
+leaf, each leaf judged by its latest register, and a register more than 60 um from
+its leaf buffer gets a buffer of its own, as do clock wires over 100 um.
 
 Test
 ----
@@ -550,7 +574,7 @@ sources are points over each bump's pad footprint on M9.
      - rails in the slice and in the top's strips
    * - M5
      - 0.12
-     - 5.4
+     - 2.7 in the slice, 5.4 in the strips
      - straps in the slice and in the strips
    * - M6
      - 0.288

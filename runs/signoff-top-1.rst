@@ -60,3 +60,24 @@ of each rail). Six failed and one stayed open.
 The mutant check passed with one survivor, a stuck condition in the post
 serializer's second-load select, listed in the verification notes. DRC ran on
 149 of the die's 741 windows, as the command draws them.
+
+The project's own checks were run on the same databases (route-top-1 with the
+slice of route-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make check-scan``)
+     - pass: the slice's nine chains, and the top's eight chains (36 to 43, 541 or
+       542 flops on core_clk, 108 on ring_clk), each shifted through on the final
+       netlist. The top's ports into the slices' chains are not shifted at the top.
+   * - SLVT share (``make check-slvt`` on the final databases)
+     - pass: 0 of 19,304 slice cells and 0 of 24,408 top cells
+   * - flat timing (``make check-flat-timing``, four slice copies)
+     - fail: setup +3.6 ps at SS, hold -11.7 ps at SS and -27.5 ps at FF in the
+       functional mode; the scan mode meets both
+   * - per-instance IR (``make check-ir-instances``)
+     - not run: it needs the slice's power per instance from a whole slice run on
+       the same slice database, which route-1's run did not keep
