@@ -69,23 +69,16 @@ foreach inst $locked {
 global_connect
 puts "eco: [llength $touched] cells added or resized"
 
-# Unroute every signal net of a touched cell, then route them again
-set nets [dict create]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+# Route the level again on its guides. Rerouting only the touched nets left pins of
+# untouched flops without an access point (DRT-1231) beside the new buffers.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: $nets nets to route again"
 global_route -end_incremental
 set reports $::env(BUILD_DIR)/reports
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

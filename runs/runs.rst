@@ -59,3 +59,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router), DRC deck clean
      - 144.7 x 90.5
+   * - route-top-1
+     - ``stq_top``
+     - d62ea3f (slice views of route-1)
+     - GDS, whole sign-off run (``runs/signoff-top-1.rst``)
+     - -20.1
+     - -20.1
+     - -27.5
+     - 0
+     - 0 (router), DRC deck clean
+     - 185.5 x 383.7
