@@ -158,9 +158,10 @@ way, and its findings are added from row 17 on.
        the slice's IR run places its sources only at the M7-to-M6 crossings. The split
        is checked again with the sum kept at 2.4%.
      - IR check of sign-off on the slice with sources at the crossings, and the
-       per-instance IR report at 1.25 times. Not run yet: the first slice run was fed
-       over its whole M6 straps (0.554% and 0.588%, run route-1), and the top is not
-       routed. Open in the pending list.
+       per-instance IR report at 1.25 times. The sources are generated from the top's
+       grid (221 crossings a rail in ``signoff/stq_slice.sources.toml``), but no whole
+       slice run has used them yet: route-1's run was fed over its whole M6 straps
+       (0.554% and 0.588%). Open in the pending list.
    * - 15
      - The plan's forward registers hold the counter word as the compare stage
        computed it. Fill the parking buffer with early doorbells of other streams, set

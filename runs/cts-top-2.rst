@@ -53,3 +53,12 @@ rose by 17 ps a round. The ring clock has a 4 ns period and its port registers
 may spread by 200 ps, so it is left as the tree builder makes it. Most of the hold
 buffers sit on the inputs of the top's five SRAMs, which need 50 ps of hold; the
 first variant's worst endpoint was ``g_fifo[1].u_fifo.u_sram.u_macro/raddr_in[5]``.
+
+A top run with the chosen tree (route-top-2) was built against route-2's slice
+views taken before the slice's routed repair. At global route it had no overflow,
+hold +4.1 ps at FF after repair, 83.8 ps of core_clk skew at SS (54.5 ps after the
+tree stage), and setup -21.8 ps, again on ``desc2_ready`` into the egress skid
+gate's enable (``g_egress[2].u_lane.u_skid_gate.u_icg/ENA``). It was stopped in
+detailed routing so that the slice's repair stage had the machine. The enable
+path wants an RTL change: the skid register can load whenever it is empty, so its
+gate need not see the lane's ``ready`` pin.
