@@ -15,6 +15,8 @@ The picture shows the top after placement (run place-1 in `runs/runs.rst`): the 
 slices stacked north to south as hardened blocks, with the skid FIFOs, the host
 slave and the completion engine in the west strip and the egress lanes in the east
 strip.
+`runs/layout-route-top-1.png` shows the routed top of run route-top-1 (commit
+d62ea3f) from its GDS, written by `flow/picture.py`.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
