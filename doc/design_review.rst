@@ -159,9 +159,10 @@ way, and its findings are added from row 17 on.
        is checked again with the sum kept at 2.4%.
      - IR check of sign-off on the slice with sources at the crossings, and the
        per-instance IR report at 1.25 times. The sources are generated from the top's
-       grid (221 crossings a rail in ``signoff/stq_slice.sources.toml``), but no whole
-       slice run has used them yet: route-1's run was fed over its whole M6 straps
-       (0.554% and 0.588%). Open in the pending list.
+       grid (221 crossings a rail in ``signoff/stq_slice.sources.toml``). With them and
+       M5 pairs 2.7 um apart the slice drops 0.308% (route-2, sign-off's IR check
+       alone), against 0.554% in route-1 fed over whole M6 straps. The top drops
+       1.80% (route-top-1), 2.11% in all against 2.4%. Per-instance IR has not run.
    * - 15
      - The plan's forward registers hold the counter word as the compare stage
        computed it. Fill the parking buffer with early doorbells of other streams, set

@@ -47,6 +47,11 @@ repair allowance is 16% (12.5% gave 54.1% after the tree stage).
      - -6.2
      - 34.4
      - 53.1%
+   * - routed repair (``eco``), extracted
+     - +33.2
+     - +4.2
+     - 34.3
+     - 53.2%
 
 The denser M5 straps cost the router: the first pass left 9,707 violations against
 route-1's 7,783, and the route took nine passes. The routed repair then sized one
@@ -55,3 +60,31 @@ violations after the first pass and stopped in the third with ``[ERROR DRT-1231]
 Pin u_track.head_status\[27\]_reg/SI does not have access point`` on an untouched
 flop beside a new buffer. The stage now routes every signal net again on the
 global router's guides.
+That rerun took 115 minutes on twelve threads and ended with no router violation.
+These are the flow's own figures. Sign-off's slack, clocks, electrical, power
+and IR checks were then run alone on route-2 (``--only``, run signoff-slice-2q):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-1 (whole run)
+     - route-2 (``--only``)
+   * - setup / hold
+     - +18.1 / -2.4 ps
+     - +31.5 / +4.2 ps
+   * - clock-pin slew at TT
+     - 80 ps
+     - 25.3 ps
+   * - IR drop
+     - 0.554% (whole M6 straps)
+     - 0.308% (at the M7 crossings)
+   * - power
+     - 15.3 mW
+     - 15.5 mW
+   * - electrical
+     - pool gate 0.395 ns
+     - 41 data pins at FF, worst ``_22069_/A1`` 0.3283 ns (at most 0.32)
+
+The whole run of route-2 has not been made, so DRC, LVS, equivalence and the rest
+are not judged on it yet.

@@ -69,3 +69,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router), DRC deck clean
      - 185.5 x 383.7
+   * - route-2
+     - ``stq_slice``
+     - 7411a06
+     - GDS (no sign-off run yet; flow's own figures)
+     - +33.2
+     - 0
+     - +4.2
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8
