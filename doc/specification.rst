@@ -170,7 +170,9 @@ Top units
    * - egress retiming
      - A two-register skid for each 128-bit lane at the east edge. The output
        register drives the pins, and the slice's ``desc_ready`` comes from the skid
-       register's state, not from the east pin.
+       register's state, not from the east pin. The skid register loads every beat
+       taken in and counts only while it is marked full, so its clock gate's enable
+       does not depend on the east pin's ready either.
    * - event steering
      - Registers ``cevt`` and sends each event to the slice named by its lane field
        through one 4-entry queue that all slices share.

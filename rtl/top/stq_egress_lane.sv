@@ -67,12 +67,14 @@ module stq_egress_lane
     end
   end
 
-  // load the skid register
+  // load the skid register with every beat taken in. Its contents count only while
+  // skid_valid is set, so the gate's enable leaves out the east pin's ready, which
+  // arrives too late for the gate's setup check.
   logic skid_clock;
 
   stq_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load | rst),
+    .enable(load | rst),
     .test_enable(scan_en),
     .gated_clk(skid_clock)
   );

@@ -51,6 +51,7 @@ from the freeze on.
 | Change after the freeze | Reason |
 |---|---|
 | The slice's invariant assertions wait for the first reset | The top's gate simulation from random starts failed in every run, because the slice is simulated as RTL there and its assertions fired on the arbitrary state before reset (`signoff-top-1` in `runs/signoff-top-1.rst`) |
+| The egress lane's skid register loads with every beat taken in, and its clock gate's enable no longer reads the lane's ready pin | Setup at SS missed by 20.1 ps from `desc0_ready` into that gate's enable in route-top-1's sign-off, and by 21.8 ps at route-top-2's global route (`runs/signoff-top-1.rst`, `runs/cts-top-2.rst`) |
 
 ## Building and testing
 
