@@ -408,7 +408,16 @@ buffer beside each pin, and delays that branch or the rest of the root until the
 slices' registers, at the pin arrival plus the slice's insertion delay, meet the
 top's registers within about 12 ps. In the top only ``core_clk`` is balanced leaf by
 leaf, each leaf judged by its latest register, and a register more than 60 um from
-its leaf buffer gets a buffer of its own, as do clock wires over 100 um.
+its leaf buffer gets a buffer of its own, as do clock wires over 100 um. Since the
+leaf balancing delays a leaf driver as a whole, a register that hangs on a delayed leaf
+through such a buffer comes out late; the repair stage on the routed top moves that
+buffer's input to the net upstream on the same branch, below the same clock gate,
+whose arrival brings the register nearest the mean, for every ``core_clk`` register
+more than 40 ps after the mean at SS.
+
+After the repair stage on the routed database, which routes the level again, a local
+repair stage mends what that pass left: slew with a 5% margin, setup and hold, then
+routes again only the nets of the changed cells and of every cell within 3 um of them.
 
 Test
 ----

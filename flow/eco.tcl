@@ -1,48 +1,119 @@
 # Routed repair
-read_db $::env(BUILD_DIR)/route.odb
-source flow/libs.tcl
-source flow/report.tcl
-source $::env(KIT)/setRC.tcl
-read_checked_sdc
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+source flow/repair.tcl
+open_routed route
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
 
-# Time the routed design on its extracted parasitics
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef -corner ss $::env(BUILD_DIR)/route.spef
-read_spef -corner ff $::env(BUILD_DIR)/route.spef
+# Bring late registers back toward the mean clock arrival, where a level asks for it.
+# The tree stage's leaf balancing delays a leaf driver as a whole, and so also delays a
+# register that hangs on that leaf through a buffer of its own (route-top-3: a host-slave
+# data register 75 ps after the mean at global route, more than the 5% of the period
+# that sign-off gives port registers). The register's private buffer chain is moved to
+# the net upstream on the same branch, below the same clock gate, whose arrival plus the
+# chain's own delay comes nearest the mean. Only the clocks that the leaf balancing
+# evens out are judged.
+proc pin_ss_arrival {pin clock} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrival $clock ss]]
+}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc retap_late_registers {limit} {
+  set moved 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {[info exists ::env(CTS_LEAF_CLOCKS)] && $clock ni $::env(CTS_LEAF_CLOCKS)} {
+      continue
+    }
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [sta::time_sta_ui [dict get $corners ss]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {pin corners} $pins {
+      set arrival [sta::time_sta_ui [dict get $corners ss]]
+      if {$arrival <= $mean + $limit} {
+        continue
+      }
+      # Climb the register's private chain: buffers that drive one sink each
+      set iterm [sta::sta_to_db_pin $pin]
+      set head {}
+      while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [sink_count [$iterm getNet]] != 1} {
+          break
+        }
+        set head [[$driver getInst] findITerm A]
+        set iterm $head
+      }
+      if {$head eq ""} {
+        puts [format "eco: %s %.1f ps after the mean has no buffer of its own" [get_full_name $pin] [expr {$arrival - $mean}]]
+        continue
+      }
+      set chain [expr {$arrival - [pin_ss_arrival [iterm_name $head] $clock]}]
+      # Climb the shared branch through buffers only, never past a clock gate
+      set best {}
+      set best_error [expr {$arrival - $mean}]
+      set net [$head getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+          break
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        set predicted [expr {[pin_ss_arrival [iterm_name $input] $clock] + $chain}]
+        if {abs($predicted - $mean) < abs($best_error)} {
+          set best $net
+          set best_error [expr {$predicted - $mean}]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s %.1f ps after the mean has no earlier tap" [get_full_name $pin] [expr {$arrival - $mean}]]
+        continue
+      }
+      puts [format "eco: %s %.1f ps after the mean: %s moved to %s, about %.1f ps from the mean" \
+        [get_full_name $pin] [expr {$arrival - $mean}] [iterm_name $head] [$best getName] $best_error]
+      $head disconnect
+      $head connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+set retapped 0
+if {[info exists ::env(ECO_SKEW_LIMIT)]} {
+  set retapped [retap_late_registers $::env(ECO_SKEW_LIMIT)]
+  puts "eco: $retapped late registers moved to an earlier tap"
+}
 
 # Keep the routed database as it is when it has nothing to repair, since a repair
-# costs another pass of the detailed router over the whole level. Hold must clear
-# 2 ps, which covers the difference to sign-off's own extraction seen so far.
-set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
-set setup [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
-set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $ss min]], [sta::time_sta_ui [sta::worst_slack_scene $ff min]])}]
-set slews [sta::max_slew_violation_count]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
-if {$setup >= 0 && $hold >= 2.0 && $slews == 0} {
-  puts "eco: nothing to repair"
-  write_db $::env(BUILD_DIR)/eco.odb
-  file copy -force $::env(BUILD_DIR)/route.spef $::env(BUILD_DIR)/eco.spef
-  report_stage eco [dict create router_violations 0 added_cells 0]
+# costs another pass of the detailed router over the whole level
+set figures [routed_figures eco]
+if {[dict get $figures met] && $retapped == 0} {
+  keep_routed eco route [dict create router_violations 0 added_cells 0]
   exit
 }
-
-# Note each cell's place and master, so that only what repair touches is placed and
-# routed again
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_record]
 
 # Repair slew and setup with the routed parasitics, SLVT allowed for setup, then hold
 global_route -start_incremental
-repair_design
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+} else {
+  repair_design
+}
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer"
 set_dont_use $slvt_cells
@@ -50,48 +121,10 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} 
   puts "eco: hold repair stopped early ($message)"
 }
 
-# Legalize the new and resized cells around the others, which are locked meanwhile
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend touched $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-puts "eco: [llength $touched] cells added or resized"
+set touched [legalize_changed eco $before]
 
 # Route the level again on its guides. Rerouting only the touched nets left pins of
 # untouched flops without an access point (DRT-1231) beside the new buffers.
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets
-  }
-}
+set nets [unroute_all]
 puts "eco: $nets nets to route again"
-global_route -end_incremental
-set reports $::env(BUILD_DIR)/reports
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-set violations [router_violations $reports/eco_drc.rpt]
-puts "router violations: $violations"
-write_db $::env(BUILD_DIR)/eco.odb
-
-# Time the repaired design on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
-set spef $::env(BUILD_DIR)/eco.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-report_stage eco [dict create router_violations $violations added_cells [llength $touched]]
+route_and_report eco [dict create added_cells [llength $touched]]

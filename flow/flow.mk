@@ -58,7 +58,7 @@ stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
 stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=6 ECO_HOLD_MARGIN=6
-stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25
+stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5
 stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
 stq_slice_VIEW_SS :=
@@ -82,8 +82,8 @@ stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_
   CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_SUMMARY=$(BUILD)/stq_slice/reports/final_summary.txt \
   CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
-  CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4
-stq_top_ROUTE := LAYER_ADJUSTMENT=0.25
+  CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4 ECO_SKEW_LIMIT=40 ECO_SLEW_MARGIN=5
+stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5
 stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
@@ -108,7 +108,7 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"
 	@/usr/bin/time -f "$(1) $(2): %e s" -o $$(@D)/logs/$(2).time \
-	  env $$($(1)_SETTINGS) $$(if $$(filter route eco,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
+	  env $$($(1)_SETTINGS) $$(if $$(filter route eco touchup,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
 	@cat $$(@D)/logs/$(2).time
 endef
 
@@ -185,7 +185,8 @@ $$(eval $$(call openroad_stage,$(1),cts,place,clock tree and timing repair))
 $$(eval $$(call openroad_stage,$(1),global_route,cts,global route and repair))
 $$(eval $$(call openroad_stage,$(1),route,global_route,detailed route))
 $$(eval $$(call openroad_stage,$(1),eco,route,repair on the routed database))
-$$(eval $$(call openroad_stage,$(1),final,eco,fill and final views))
+$$(eval $$(call openroad_stage,$(1),touchup,eco,local repair on the routed database))
+$$(eval $$(call openroad_stage,$(1),final,touchup,fill and final views))
 
 $$($(1)_DIR)/gds.stamp: FORCE | $$($(1)_DIR)/final.odb $$($(1)_BLOCK_GDS)
 	@$(STAMP) $$@ $$($(1)_DIR)/final.def flow/gds.py $(CELL_GDS) $$($(1)_BLOCK_GDS) -- "$(GDS_ALLOW_EMPTY)"
@@ -225,7 +226,7 @@ $(BUILD)/stq_slice/reports/final_summary.txt: $(BUILD)/stq_slice/final.odb ;
 .DELETE_ON_ERROR:
 
 # targets
-LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route eco
+LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route eco touchup
 .PHONY: FORCE slice-abstract slice-final top-final $(foreach stage,$(LEVEL_STAGES),slice-$(stage) top-$(stage))
 FORCE:
 $(foreach stage,$(LEVEL_STAGES),$(eval slice-$(stage): $(BUILD)/stq_slice/$(subst -,_,$(stage)).odb))
