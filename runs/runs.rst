@@ -72,10 +72,20 @@ their hold figures are not repaired and say little. Area is the outline.
    * - route-2
      - ``stq_slice``
      - 7411a06
-     - GDS (no sign-off run yet; flow's own figures)
+     - GDS, whole sign-off run signoff-slice-2: 26 passed, electrical and record open (``runs/route-3.rst``)
      - +33.2
      - 0
      - +4.2
      - 0
      - 0 (router)
      - 146.9 x 91.8
+   * - route-3
+     - ``stq_slice``
+     - 6b8d90d (route-2's ``eco.odb`` through the local repair stage)
+     - GDS, whole sign-off run: SIGNOFF PASS (``runs/route-3.rst``)
+     - +27.8
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), DRC deck clean
+     - 146.88 x 91.80
