@@ -89,3 +89,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router), DRC deck clean
      - 146.88 x 91.80
+   * - route-top-3
+     - ``stq_top``
+     - 6b8d90d, RTL 33db1a4 (route-2's slice views)
+     - detailed route; routed repair in progress (``runs/route-top-3.rst``)
+     - +11.1 (routed, before repair)
+     - 0
+     - -25.8 (routed, before repair)
+     - 0
+     - 0 (router, route stage)
+     - as route-top-1
