@@ -39,7 +39,7 @@ slew violations`` on the extracted route, moved the one ``core_clk`` register th
 was more than 40 ps after the mean (``u_host_slave.w_in_data[69]_reg``, 68.9 ps after
 it, to about -1.2 ps by the flow's estimate), repaired slew on 69 nets with a 5%
 margin, resized 16 cells, added 196 hold buffers and routed the level again
-(30,368 nets). 216 other ``core_clk`` registers lay 40 to 51 ps after the mean with no
+(30,368 nets). 205 other ``core_clk`` registers lay 40 to 51 ps after the mean with no
 buffer of their own, among them the event status and event queue registers.
 
 The detailed router of that stage was still in its last passes (2 violations left)
