@@ -6,7 +6,9 @@ source $::env(KIT)/setRC.tcl
 read_checked_sdc
 
 # Fill the rows with plain fillers. Decaps carry M1 that could touch the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The SLVT fillers serve beside SLVT cells, which the placer refuses to fill with LVT
+# ones (DPL-0050, route-top-3's one SLVT cell).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
