@@ -92,10 +92,10 @@ their hold figures are not repaired and say little. Area is the outline.
    * - route-top-3
      - ``stq_top``
      - 6b8d90d, RTL 33db1a4 (route-2's slice views)
-     - detailed route; routed repair in progress (``runs/route-top-3.rst``)
-     - +11.1 (routed, before repair)
+     - routed repair; local repair unfinished; sign-off ``--only`` timing checks on the repaired database (``runs/route-top-3.rst``)
+     - +8.8 (sign-off, signoff-top-3eco)
      - 0
-     - -25.8 (routed, before repair)
+     - -2.9 (sign-off, signoff-top-3eco)
      - 0
-     - 0 (router, route stage)
+     - 0 (router, routed repair)
      - as route-top-1

@@ -25,8 +25,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: -20.1 ps on `desc0_ready` into an egress clock gate (sign-off, route-top-1), mended by an RTL change after the freeze, not yet through a top sign-off run | route-3, 6b8d90d; route-top-1, d62ea3f |
-| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: -27.5 ps at FF on 280 endpoints (route-top-1) | route-3, 6b8d90d; route-top-1 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +8.8 ps (sign-off's timing checks alone on route-top-3's routed repair database, run signoff-top-3eco; route-top-1 missed by 20.1 ps before the egress RTL change) | route-3, 6b8d90d; route-top-3, 6b8d90d with RTL 33db1a4 |
+| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: -2.9 ps at FF on 5 endpoints (signoff-top-3eco; route-top-1: -27.5 ps on 280) | route-3, 6b8d90d; route-top-3 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; the bench's bound of 12 holds in gate simulation on both netlists of the slice (route-1) and of the top (route-top-1) | bench `latency`; route-1; route-top-1 |
@@ -36,7 +36,7 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | top 1.80% against its 1.9% share (route-top-1); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (sign-off, route-3) | route-top-1; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 18.4 mW (route-top-1) | route-3, 6b8d90d; route-top-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: 23 checks pass, failed gatesim, crossings, clocks, electrical, levels and record, slack open (route-top-1); gatesim and crossings then pass with `--only` on the same top | route-3, 6b8d90d; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: route-top-1's whole run passed 23 checks; route-top-3 has had only sign-off's slack, clocks and electrical checks, which miss hold by 2.9 ps, port skew by 2.5 ps on one register and slew on 35 pins (`runs/route-top-3.rst`) | route-3, 6b8d90d; `signoff/pending` |
 
 The slice is signed off (route-3). The top is not: every open item stands in
 `signoff/pending` with its figure.
