@@ -81,10 +81,39 @@ proc unroute_all {} {
   return $nets
 }
 
+# Route some nets globally again with the lowest signal layer raised. A net that the
+# incremental router routes is one that changed, so each is touched by connecting one of
+# its loads again.
+proc route_high {nets} {
+  if {![llength $nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(TOUCHUP_HIGH_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+  global_route -start_incremental
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+  foreach name [lsort -unique $nets] {
+    set layers [lsort -unique [lmap guide [[$block findNet $name] getGuides] {[$guide getLayer] getName}]]
+    puts "route_high: $name guided on $layers"
+  }
+}
+
 # Route the nets whose wires were taken off, write the database, and time it on
 # extracted parasitics
-proc route_and_report {stage extra} {
+proc route_and_report {stage extra {high_nets {}}} {
   global_route -end_incremental
+  route_high $high_nets
   set reports $::env(BUILD_DIR)/reports
   detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [router_violations $reports/${stage}_drc.rpt]
@@ -98,4 +127,154 @@ proc route_and_report {stage extra} {
   read_spef -corner ss $spef
   read_spef -corner ff $spef
   report_stage $stage [dict merge [dict create router_violations $violations] $extra]
+}
+
+# Size up the drivers of the nets whose slew is within a margin of its limit, on the
+# routed parasitics, which a resize keeps. repair_design on a routed database times the
+# nets that it changes without wires (EST-0027), so it judges a long net by its pins
+# alone: on route-top-3 it put a BUFx3 beside the driver of a 158 um net and left the
+# far pin at 0.51 ns at sign-off. Each round takes every driver of a pin over the
+# limit less the margin to the smallest equivalent cell of the same flavor with at
+# least half as much area again, and stops when none is left or none can grow. Returns
+# the cells resized.
+proc lib_ports {cell} {
+  return [lsort [lmap pin [get_lib_pins [get_full_name $cell]/*] {get_name $pin}]]
+}
+proc allowed_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc stronger_cell {master} {
+  if {![regexp {^(.*?)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> family strength flavor]} {
+    return ""
+  }
+  set current [lindex [get_lib_cells */$master] 0]
+  set area [get_property $current area]
+  set ports [lib_ports $current]
+  set best ""
+  set best_area 0
+  set seen [dict create]
+  foreach cell [get_lib_cells */${family}x*_$flavor] {
+    set name [get_name $cell]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set cell_area [get_property $cell area]
+    if {$cell_area <= $area || ![allowed_cell $name] || [lib_ports $cell] ne $ports
+        || ![regexp "^${family}x\\d+f?_$flavor\$" $name]} {
+      continue
+    }
+    set enough [expr {$cell_area >= 1.5 * $area}]
+    set best_enough [expr {$best ne "" && $best_area >= 1.5 * $area}]
+    if {$best eq "" || ($enough && (!$best_enough || $cell_area < $best_area))
+        || (!$enough && !$best_enough && $cell_area > $best_area)} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+# The hardened block or macro whose outline holds a point, if any
+proc over_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return [$inst getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Where the driver is the strongest of its kind, the wire itself is too slow: put a
+# root buffer halfway to each pin that is over and lies beyond the limit's reach. Where
+# halfway lies over a hardened block, whose outline has no rows, the net is routed again
+# from a higher layer instead (route-top-3: a scan net from the east strip to the west
+# strip ran 149 um of M2 along a channel, 7 kohm, and reached 0.44 ns with a BUFx24).
+proc split_long_wires {stage inst iterms} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] driver_x driver_y
+  set split 0
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($units)}]
+    if {$distance < $::env(TOUCHUP_SPLIT_REACH)} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set middle_x [expr {($driver_x + $sink_x) / 2}]
+    set middle_y [expr {($driver_y + $sink_y) / 2}]
+    set over [over_block $middle_x $middle_y]
+    if {$over ne ""} {
+      puts [format "%s: %s is %.0f um from %s, halfway over %s, where no row lies: routed from %s up" \
+        $stage $pin $distance [$inst getName] $over $::env(TOUCHUP_HIGH_LAYER)]
+      lappend ::high_nets [[$iterm getNet] getName]
+      continue
+    }
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$iterm getNet] getName] -load_pins [get_pins $pin] \
+      -location [list [expr {$middle_x / double($units)}] [expr {$middle_y / double($units)}]] \
+      -buffer_name ${stage}_split -net_name ${stage}_split
+    puts [format "%s: %s is %.0f um from %s: buffer put halfway" $stage $pin $distance [$inst getName]]
+    incr split
+  }
+  return $split
+}
+proc size_for_slew {stage margin rounds} {
+  set block [ord::get_db_block]
+  set resized {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    set file $::env(BUILD_DIR)/reports/${stage}_slew_round.rpt
+    report_check_types -max_slew -max_count 5000 -digits 4 > $file
+    set handle [open $file]
+    set report [read $handle]
+    close $handle
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+        continue
+      }
+      if {$slew <= $limit * (1.0 - $margin / 100.0)} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+      if {$driver ne "NULL"} {
+        dict lappend drivers [[$driver getInst] getName] $iterm
+      }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set cell [stronger_cell $master]
+      if {$cell eq ""} {
+        set split [split_long_wires $stage $inst [dict get $drivers $name]]
+        incr count $split
+        if {!$split} {
+          puts "$stage: $name ($master) has no stronger equivalent"
+        }
+        continue
+      }
+      replace_cell $name $cell
+      lappend resized $name
+      incr count
+    }
+    puts "$stage: slew round $round, [dict size $drivers] drivers near their limit, $count resized"
+    if {$count == 0} {
+      break
+    }
+  }
+  return [lsort -unique $resized]
 }

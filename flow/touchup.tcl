@@ -15,9 +15,51 @@ if {[dict get $figures met]} {
 set block [ord::get_db_block]
 set before [cell_record]
 
+# A delay buffer of the tree stage's leaf balancing is meant to sit beside its load. The
+# eco stage can move a far register's private chain onto one (route-top-3: a BUFx2 then
+# drove 83 um to the host-slave data register's buffer, which sign-off found 58.1 ps
+# after the mean clock arrival at SS, over the port registers' 55.6). Where a level asks
+# for it, size such a buffer that drives a wire longer than the reach to a root buffer:
+# on route-top-3's repaired database at sign-off's parasitics, that brought the register
+# to 29 ps after the mean, and its own leaf's registers from 41 to 10.
+proc size_long_balance_buffers {reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![string match *_balance* [$inst getName]] || [[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set longest 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set longest [expr {max($longest, (abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($units))}]
+      }
+    }
+    if {$longest > $reach} {
+      puts [format "touchup: %s drives %.0f um: sized to %s" [$inst getName] $longest $::env(CTS_ROOT_BUFFER)]
+      replace_cell [$inst getName] $::env(CTS_ROOT_BUFFER)
+      lappend resized [$inst getName]
+    }
+  }
+  return $resized
+}
+if {[info exists ::env(TOUCHUP_CLOCK_REACH)]} {
+  set resized [size_long_balance_buffers $::env(TOUCHUP_CLOCK_REACH)]
+  puts "touchup: [llength $resized] leaf balancing buffers sized up"
+}
+
 # Repair slew with a margin, so that the next routing pass cannot take a net back over
-# the limit, then setup and hold as the eco stage does
+# the limit: first by sizing drivers on the routed parasitics, where a level asks for it,
+# then by repair_design; then setup and hold as the eco stage does
 global_route -start_incremental
+set ::high_nets {}
+if {[info exists ::env(TOUCHUP_SIZE_ROUNDS)]} {
+  set resized [size_for_slew touchup $::env(TOUCHUP_SLEW_MARGIN) $::env(TOUCHUP_SIZE_ROUNDS)]
+  puts "touchup: [llength $resized] drivers sized up for slew"
+}
 repair_design -slew_margin $::env(TOUCHUP_SLEW_MARGIN)
 if {[dict get $figures setup] < 0} {
   repair_timing -setup -sequence "sizeup,swap,buffer"
@@ -39,4 +81,4 @@ foreach inst [$block getInsts] {
 # flop's pin left without an access point (DRT-1231, slice run route-3).
 set rerouted [unroute_all]
 puts "touchup: $rerouted nets to route again"
-route_and_report touchup [dict create added_cells [llength $touched] rerouted_nets $rerouted]
+route_and_report touchup [dict create added_cells [llength $touched] rerouted_nets $rerouted] $::high_nets
