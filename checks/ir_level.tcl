@@ -44,6 +44,10 @@ set total 0.0
 set handle [open $::env(POWER_FILE)]
 while {[gets $handle line] >= 0} {
   lassign [split $line "\t"] name watts
+  # The timer's names leave brackets bare; the database escapes those inside a name
+  if {[$block findInst $name] eq "NULL"} {
+    set name [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+  }
   if {[$block findInst $name] eq "NULL"} {
     error "the power list names $name, which is not in $::env(DATABASE)"
   }

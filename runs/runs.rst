@@ -91,11 +91,11 @@ their hold figures are not repaired and say little. Area is the outline.
      - 146.88 x 91.80
    * - route-top-3
      - ``stq_top``
-     - 6b8d90d, RTL 33db1a4 (route-2's slice views)
-     - routed repair; local repair unfinished; sign-off ``--only`` timing checks on the repaired database (``runs/route-top-3.rst``)
-     - +8.8 (sign-off, signoff-top-3eco)
+     - 6b8d90d to the routed repair (route-2's slice views), 6ef681e's local repair on it (route-3's slice views), RTL 33db1a4
+     - GDS, whole sign-off run signoff-top-3: 24 passed, IR and slew on 5 pins missed (``runs/route-top-3.rst``)
+     - +19.9 (sign-off)
      - 0
-     - -2.9 (sign-off, signoff-top-3eco)
+     - +1.5 (sign-off)
      - 0
-     - 0 (router, routed repair)
+     - 0 (router), DRC deck clean
      - as route-top-1

@@ -15,8 +15,9 @@ The picture shows the top after placement (run place-1 in `runs/runs.rst`): the 
 slices stacked north to south as hardened blocks, with the skid FIFOs, the host
 slave and the completion engine in the west strip and the egress lanes in the east
 strip.
-`runs/layout-route-top-1.png` shows the routed top of run route-top-1 (commit
-d62ea3f) from its GDS, written by `flow/picture.py`.
+`runs/layout-route-top-3.png` shows the routed top of run route-top-3 (flow
+6ef681e, RTL 33db1a4) from its GDS, and `runs/layout-route-top-1.png` that of
+route-top-1 (commit d62ea3f), both written by `flow/picture.py`.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
@@ -25,8 +26,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +8.8 ps (sign-off's timing checks alone on route-top-3's routed repair database, run signoff-top-3eco; route-top-1 missed by 20.1 ps before the egress RTL change) | route-3, 6b8d90d; route-top-3, 6b8d90d with RTL 33db1a4 |
-| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: -2.9 ps at FF on 5 endpoints (signoff-top-3eco; route-top-1: -27.5 ps on 280) | route-3, 6b8d90d; route-top-3 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +19.9 ps (sign-off, whole run signoff-top-3); flat timing across both levels: +22.5 ps | route-3, 6b8d90d; route-top-3, 6ef681e with RTL 33db1a4 |
+| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: +1.5 ps (sign-off, signoff-top-3); flat timing: -12.9 ps at SS on input-port paths, a listed miss | route-3, 6b8d90d; route-top-3, 6ef681e |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; the bench's bound of 12 holds in gate simulation on both netlists of the slice (route-1) and of the top (route-top-1) | bench `latency`; route-1; route-top-1 |
@@ -34,12 +35,25 @@ The specification is in `doc/specification.rst`, every port and register in
 | slice outline | width 1.6 times height | 146.88 x 91.80 um (1.600) | route-2, 7411a06 |
 | plain channels between slices | at most 12 um | 6.0 um | place-1, f01816c |
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
-| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | top 1.80% against its 1.9% share (route-top-1); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (sign-off, route-3) | route-top-1; route-3, 6b8d90d |
-| power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 18.4 mW (route-top-1) | route-3, 6b8d90d; route-top-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: route-top-1's whole run passed 23 checks; route-top-3 has had only sign-off's slack, clocks and electrical checks, which miss hold by 2.9 ps, port skew by 2.5 ps on one register and slew on 35 pins (`runs/route-top-3.rst`) | route-3, 6b8d90d; `signoff/pending` |
+| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 2.07% (VSS) against its 1.9% share, a miss (signoff-top-3); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3); the project's check at 1.25 times the power: every slice instance within 15.9 mV of 21.0, the top's grid 33.7 mV (VSS), a miss | route-top-3, 6ef681e; route-3, 6b8d90d |
+| power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-3; route-top-1: 18.4 mW) | route-3, 6b8d90d; route-top-3, 6ef681e |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off. Its whole run signoff-top-3 passes timing, clocks, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants and records its figures; IR (2.07% against 1.9%) and slew on 5 pins (worst 0.428 ns against 0.32, a 149 um scan net along a channel) miss (`runs/route-top-3.rst`) | route-3, 6b8d90d; route-top-3, 6ef681e; `signoff/pending` |
 
 The slice is signed off (route-3). The top is not: every open item stands in
 `signoff/pending` with its figure.
+
+Known weaknesses, found by reading route-top-3 and not yet mended:
+- The tree stage gives a buffer of its own to every input pin far from the driver of a
+  net driven by a `clkbuf_*` or `wire*` cell, and `wire*` also names `repair_design`'s
+  buffers on data nets: 48 of route-top-3's 56 far buffers stand on data nets, most
+  of them scan nets.
+- The top's channels between slices carry no rows, so a net from the east strip to
+  the west strip cannot get a repeater; one such scan net misses the slew limit.
+- The flow's extraction gives the cuts no resistance, where sign-off's does: the flow
+  read three inverters as met that sign-off found up to 2.9 ps over the slew limit.
+- The top's port budgets count from the mean clock arrival of the level being timed;
+  in flat timing that mean includes the slices' registers and lies about 65 ps
+  earlier, and input-port hold paths into late top registers miss by up to 12.9 ps.
 
 ## RTL freeze
 
