@@ -142,6 +142,10 @@ pass. Two real misses remain:
   router took M2 along the channel again under the M4 guide. The three inverters were
   met by the flow's extraction, whose cuts have no resistance, unlike sign-off's.
 
+With those pending rows renewed, the same layout was run once more in whole
+(``signoff run signoff/stq_top.toml -j 8``, run signoff-top-3b, no record): ``SIGNOFF
+OPEN stq_top (not signed off): 28 passed; open: ir, electrical``.
+
 Flat timing on signoff-top-3 (``make check-flat-timing`` with the top's final netlist
 and sign-off's parasitics of this run, and route-3's slice): setup +22.5 ps (func SS),
 hold -12.9 ps (func SS), -10.0 (scan SS), -7.8 (func FF), -4.4 (scan FF): ``flat_timing:

@@ -37,7 +37,7 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 2.07% (VSS) against its 1.9% share, a miss (signoff-top-3); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3); the project's check at 1.25 times the power: every slice instance within 15.9 mV of 21.0, the top's grid 33.7 mV (VSS), a miss | route-top-3, 6ef681e; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-3; route-top-1: 18.4 mW) | route-3, 6b8d90d; route-top-3, 6ef681e |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off. Its whole run signoff-top-3 passes timing, clocks, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants and records its figures; IR (2.07% against 1.9%) and slew on 5 pins (worst 0.428 ns against 0.32, a 149 um scan net along a channel) miss (`runs/route-top-3.rst`) | route-3, 6b8d90d; route-top-3, 6ef681e; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off, SIGNOFF OPEN with 28 checks passed (run signoff-top-3b). Its whole run signoff-top-3 passes timing, clocks, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants and records its figures; IR (2.07% against 1.9%) and slew on 5 pins (worst 0.428 ns against 0.32, a 149 um scan net along a channel) miss (`runs/route-top-3.rst`) | route-3, 6b8d90d; route-top-3, 6ef681e; `signoff/pending` |
 
 The slice is signed off (route-3). The top is not: every open item stands in
 `signoff/pending` with its figure.
