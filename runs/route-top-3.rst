@@ -156,7 +156,13 @@ arrival, which the flat session takes over the slices' registers too: the refere
 register sits at 427.3 ps there, against a top-alone mean near 492 ps, so the latest
 top registers (up to 534 ps) miss the input hold budget. Whether any path inside a
 slice or between the top and a slice misses lies below those reported paths and was
-not read.
+not read. A scratch session with the check's own setup (func, SS) averaged the
+``core_clk`` register arrivals: the top's 3,793 registers at 494.2 ps (424.4 to
+546.0), the slices' 17,320 at 450.2 ps (404.2 to 470.6). The tree stage had balanced
+the slices' branch to within 9.8 ps of the top's registers on estimated wires
+(``cts: core_clk: registers 486.5 ps, block pins 193.3 ps, block insertion 283.3 ps,
+offset 9.8 ps``); after routing the slices' registers lie 44 ps early, and the flat
+mean moves with them.
 
 A further stage after the local repair was tried on this result and is not in the flow:
 it extracted the level again with the cuts' resistance (which then read the same five

@@ -51,9 +51,11 @@ Known weaknesses, found by reading route-top-3 and not yet mended:
   the west strip cannot get a repeater; one such scan net misses the slew limit.
 - The flow's extraction gives the cuts no resistance, where sign-off's does: the flow
   read three inverters as met that sign-off found up to 2.9 ps over the slew limit.
-- The top's port budgets count from the mean clock arrival of the level being timed;
-  in flat timing that mean includes the slices' registers and lies about 65 ps
-  earlier, and input-port hold paths into late top registers miss by up to 12.9 ps.
+- The top's tree balances the slices' clock branch against the top's registers on
+  estimated wires (within 9.8 ps); after routing, flat timing puts the slices'
+  registers 44 ps before the top's at SS. The top's port budgets count from the mean
+  clock arrival of the level being timed, which in flat timing includes the slices'
+  registers, and input-port hold paths into late top registers miss by up to 12.9 ps.
 
 ## RTL freeze
 
