@@ -117,7 +117,8 @@ IR_SLICE_POWER ?= $(BUILD)/signoff/stq_slice/power/instances.tsv
 IR_INSTANCES = env KIT=$(CHECK_KIT) LIBS="$(LVT_TT_LIBS) $(SLVT_TT_LIBS) $(CHECK_SRAM_LIBS) $(BUILD)/stq_slice/stq_slice_tt.lib" \
   $(PYTHON) checks/ir_instances.py --top-database $(IR_TOP_DATABASE) --slice-database $(IR_SLICE_DATABASE) \
   --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) --top-sdc constraints/stq_top_func.sdc \
-  --slice-sdc constraints/stq_slice_func.sdc --scale 1.25 --supply 0.7 --limit-pct 3.0
+  --slice-sdc constraints/stq_slice_func.sdc --scale 1.25 --supply 0.7 --limit-pct 3.0 \
+  --bump-size $(TOP_STRAP_WIDTH) --pad-width $(TOP_PAD_WIDTH)
 check-ir-instances:
 	@$(IR_INSTANCES) --bumps $(IR_BUMPS) --out $(CHECKS)/ir_instances
 

@@ -20,7 +20,8 @@ parser.add_argument("--slice-sdc", required=True)
 parser.add_argument("--scale", type=float, default=1.25)
 parser.add_argument("--supply", type=float, default=0.7)
 parser.add_argument("--limit-pct", type=float, default=3.0)
-parser.add_argument("--bump-size", type=float, default=1.6)
+parser.add_argument("--bump-size", type=float, required=True)
+parser.add_argument("--pad-width", type=float, required=True)
 parser.add_argument("--out", default="build/checks/ir_instances")
 arguments = parser.parse_args()
 
@@ -119,7 +120,7 @@ def run_level(level, database, sdc, power, bumps, block_master):
     power_file = os.path.join(out, "power.tsv")
     write_list(power_file, power)
     environment = dict(os.environ, LEVEL=level, DATABASE=database, SDC=sdc, LIBS=" ".join(libraries),
-                       POWER_FILE=power_file, BUMPS=bumps, BUMP_SIZE=str(arguments.bump_size),
+                       POWER_FILE=power_file, BUMPS=bumps, BUMP_SIZE=str(arguments.bump_size), PAD_WIDTH=str(arguments.pad_width),
                        SUPPLY=str(arguments.supply), BLOCK_MASTER=block_master, OUT_DIR=out)
     log_path = os.path.join(out, "ir.log")
     print(f"ir_instances: {level}: analyze_power_grid on {database}", flush=True)

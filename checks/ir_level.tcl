@@ -71,10 +71,17 @@ foreach {net volts} [list VDD $::env(SUPPLY) VSS 0.0] {
     if {$header ne "net\tlayer\tx_um\ty_um"} {
       error "unexpected header in $::env(BUMPS): $header"
     }
+    # Spread each strap's feed points along its length under the pad, as the straps on
+    # M9 run north to south
+    set steps [expr {int($::env(PAD_WIDTH) / $::env(BUMP_SIZE))}]
     while {[gets $bumps line] >= 0} {
       lassign [split $line "\t"] bump_net layer x y
-      if {$bump_net eq $net} {
-        puts $feeds "$x,$y,$::env(BUMP_SIZE),$volts"
+      if {$bump_net ne $net} {
+        continue
+      }
+      for {set step 0} {$step < $steps} {incr step} {
+        set offset [expr {($step - ($steps - 1) / 2.0) * $::env(BUMP_SIZE)}]
+        puts $feeds [format "%s,%.3f,%s,%s" $x [expr {$y + $offset}] $::env(BUMP_SIZE) $volts]
         incr points
       }
     }

@@ -25,3 +25,20 @@ write_timing_model -library_name stq_slice_$corner $::env(BUILD_DIR)/stq_slice_$
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/stq_slice.lef
 }
+
+# Write each clock's mean register latency from the slice's pin on at SS. The slice's
+# own reports time the clock ports through a driving cell, whose delay the top's leaf
+# buffer takes over, and the top balances its slices' branch against this figure.
+if {$corner eq "ss"} {
+  set handle [open $::env(BUILD_DIR)/insertion.txt w]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $handle [format "%s_insertion_ss_ps %.1f" $clock $mean]
+    puts [format "abstract: %s: insertion %.1f ps over %d registers" $clock $mean [llength $times]]
+  }
+  close $handle
+}

@@ -1,5 +1,5 @@
 # Fill and final views
-read_db $::env(BUILD_DIR)/touchup.odb
+read_db $::env(BUILD_DIR)/$::env(INPUT).odb
 source flow/libs.tcl
 source flow/report.tcl
 source $::env(KIT)/setRC.tcl

@@ -59,6 +59,7 @@ stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_7
   CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=6 ECO_HOLD_MARGIN=6
 stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5
+stq_slice_LAST := touchup
 stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
 stq_slice_VIEW_SS :=
@@ -84,6 +85,12 @@ stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
   CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4 ECO_SKEW_LIMIT=40 ECO_SLEW_MARGIN=5
 stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
+# The bumps' pads are 16 um wide, as in the top's grid script, and the M8 and M9 straps
+# under them end 2.0 um wide, the deck's widest
+TOP_PAD_WIDTH := 16.0
+TOP_STRAP_WIDTH := 2.0
+stq_top_PATCH := PATCH_BLOCK_INSERTION=$(BUILD)/stq_slice/insertion.txt PATCH_BALANCE_ROUNDS=4 PATCH_BALANCE_LIMIT=12 PATCH_LIFT_LENGTH=20 PATCH_STRAP_LAYERS="M8 M9" PATCH_STRAP_WIDTH=$(TOP_STRAP_WIDTH)
+stq_top_LAST := patch
 stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
@@ -108,7 +115,7 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"
 	@/usr/bin/time -f "$(1) $(2): %e s" -o $$(@D)/logs/$(2).time \
-	  env $$($(1)_SETTINGS) $$(if $$(filter route eco touchup,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
+	  env $$($(1)_SETTINGS) INPUT=$(3) $$(if $$(filter route eco touchup,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
 	@cat $$(@D)/logs/$(2).time
 endef
 
@@ -186,7 +193,7 @@ $$(eval $$(call openroad_stage,$(1),global_route,cts,global route and repair))
 $$(eval $$(call openroad_stage,$(1),route,global_route,detailed route))
 $$(eval $$(call openroad_stage,$(1),eco,route,repair on the routed database))
 $$(eval $$(call openroad_stage,$(1),touchup,eco,local repair on the routed database))
-$$(eval $$(call openroad_stage,$(1),final,touchup,fill and final views))
+$$(eval $$(call openroad_stage,$(1),final,$$($(1)_LAST),fill and final views))
 
 $$($(1)_DIR)/gds.stamp: FORCE | $$($(1)_DIR)/final.odb $$($(1)_BLOCK_GDS)
 	@$(STAMP) $$@ $$($(1)_DIR)/final.def flow/gds.py $(CELL_GDS) $$($(1)_BLOCK_GDS) -- "$(GDS_ALLOW_EMPTY)"
@@ -202,8 +209,22 @@ endef
 $(eval $(call level_rules,stq_slice))
 $(eval $(call level_rules,stq_top))
 
+# Last repair of the top, on parasitics that count the cuts' resistance, which are
+# extracted in a session of their own because extraction drops the router's patches
+$(BUILD)/stq_top/patch.stamp: FORCE | $(BUILD)/stq_top/touchup.odb $(stq_top_VIEWS) $(BUILD)/stq_slice/insertion.txt
+	@$(STAMP) $@ $(BUILD)/stq_top/touchup.odb $(stq_top_VIEWS) $(BUILD)/stq_slice/insertion.txt flow/patch.tcl flow/extract.tcl flow/cuts.tcl \
+	  flow/repair.tcl flow/libs.tcl flow/report.tcl $(stq_top_SDC_FILES) -- $(stq_top_SETTINGS) $(stq_top_PATCH)
+$(BUILD)/stq_top/patch.odb: $(BUILD)/stq_top/patch.stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@echo "== stq_top: last repair with the cuts' resistance"
+	@env $(stq_top_SETTINGS) INPUT=touchup $(OPENROAD) -log $(@D)/logs/patch_extract.log flow/extract.tcl
+	@/usr/bin/time -f "stq_top patch: %e s" -o $(@D)/logs/patch.time \
+	  env $(stq_top_SETTINGS) $(stq_top_PATCH) $(ROUTE_OPENROAD) -log $(@D)/logs/patch.log flow/patch.tcl
+	@cat $(@D)/logs/patch.time
+
 # Abstract of the routed slice: one LEF and one Liberty view per corner, each corner in
-# a session of its own, because a session with both gives every view the slow arcs.
+# a session of its own, because a session with both gives every view the slow arcs, and
+# the clock insertion from the slice's pins on.
 $(BUILD)/stq_slice/abstract.stamp: FORCE | $(BUILD)/stq_slice/final.odb
 	@$(STAMP) $@ $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.spef flow/abstract.tcl flow/libs.tcl $(stq_slice_SDC_FILES)
 $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
@@ -211,13 +232,15 @@ $(BUILD)/stq_slice/stq_slice.lef: $(BUILD)/stq_slice/abstract.stamp
 	@env $(stq_slice_SETTINGS) CORNER=ss $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ss.log flow/abstract.tcl
 	@env $(stq_slice_SETTINGS) CORNER=ff $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_ff.log flow/abstract.tcl
 	@env $(stq_slice_SETTINGS) CORNER=tt $(OPENROAD) -log $(BUILD)/stq_slice/logs/abstract_tt.log flow/abstract.tcl
-$(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)/stq_slice/stq_slice_tt.lib: $(BUILD)/stq_slice/stq_slice.lef
+$(BUILD)/stq_slice/stq_slice_ss.lib $(BUILD)/stq_slice/stq_slice_ff.lib $(BUILD)/stq_slice/stq_slice_tt.lib \
+  $(BUILD)/stq_slice/insertion.txt: $(BUILD)/stq_slice/stq_slice.lef
 
 # Supply sources of sign-off's IR check: the top's bumps, and the crossings of the slice's
 # supply pins with the top's M7 straps
 .PHONY: sources
 sources: $(BUILD)/stq_top/grid.odb
-	@env BUMPS=$(BUILD)/stq_top/bumps.tsv SOURCES=signoff/stq_top.sources.toml $(PYTHON) flow/ir_sources.py
+	@env BUMPS=$(BUILD)/stq_top/bumps.tsv SOURCES=signoff/stq_top.sources.toml PAD_WIDTH=$(TOP_PAD_WIDTH) \
+	  STRAP_WIDTH=$(TOP_STRAP_WIDTH) $(PYTHON) flow/ir_sources.py
 	@env DATABASE=$(BUILD)/stq_top/grid.odb SOURCES=signoff/stq_slice.sources.toml $(ODB_PYTHON) flow/slice_sources.py
 
 # The slice's final report, which the top's clock tree reads, comes with its final database
@@ -234,3 +257,5 @@ $(foreach stage,$(LEVEL_STAGES),$(eval top-$(stage): $(BUILD)/stq_top/$(subst -,
 slice-final: $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.gds
 slice-abstract: $(BUILD)/stq_slice/stq_slice.lef
 top-final: $(BUILD)/stq_top/final.odb $(BUILD)/stq_top/final.gds
+.PHONY: top-patch
+top-patch: $(BUILD)/stq_top/patch.odb
