@@ -151,8 +151,8 @@ Power
 The block's supply pins are VDD and VSS on M9. The grid is designed for VDD and VSS
 bumps alternating on a 50 um pitch over the whole block outline, with each bump landing
 on the M9 strap of its own rail. Place the block so that the chip's bump array lines up
-with this pattern, because the block's IR drop is computed with one source over each
-bump.
+with this pattern, because the block's IR drop is computed with feed points along
+the M9 straps of each bump's own rail under its 16 um pad.
 
 The block's IR budget is 3% of 0.7 V per rail at 1.25 times its peak workload power,
 measured from the bumps to the cells. Drops in the package and the bumps themselves

@@ -596,12 +596,14 @@ sources are points over each bump's pad footprint on M9.
      - 10.8
      - top, over the strips and the slices
    * - M8, M9
-     - 1.6
+     - 2.0
      - 6.25
      - top, under the bumps
 
 The M8 and M9 straps are laid in VDD/VSS pairs, eight pairs to a bump pitch, so that
-each 16 um bump pad lies over two straps of its own rail. The M6 to M7 cuts are spaced
+each 16 um bump pad lies over two straps of its own rail. The grid stage lays them
+1.6 um wide, and the top's last repair stage widens them to 2.0 um, the kit's widest
+at the 1 um spacing that long straps need, because no signal uses M8 or M9. The M6 to M7 cuts are spaced
 at 0.078 um and the M8 to M9 cuts at 0.114 um, to meet the via spacing rules of the
 kit. The grid is sized for IR at the first full pass and then kept while timing
 closes.

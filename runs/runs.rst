@@ -99,3 +99,23 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router), DRC deck clean
      - as route-top-1
+   * - patch-top-1
+     - ``stq_top``
+     - 51a4436 (route-top-3's local repair database through the last repair stage)
+     - GDS, whole sign-off run signoff-top-6: OPEN on slew at 2 pins, IR met (``runs/patch-top.rst``)
+     - +17.0 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - as route-top-1
+   * - patch-top-2
+     - ``stq_top``
+     - variant of 51a4436's last repair stage (10% slew margin, hold repair, 24 nets lifted), not kept
+     - GDS, sign-off run signoff-top-5 stopped after hold failed
+     - +18.9 (flow)
+     - 0
+     - -4.4 (sign-off)
+     - 0
+     - 0 (router)
+     - as route-top-1

@@ -15,9 +15,10 @@ The picture shows the top after placement (run place-1 in `runs/runs.rst`): the 
 slices stacked north to south as hardened blocks, with the skid FIFOs, the host
 slave and the completion engine in the west strip and the egress lanes in the east
 strip.
-`runs/layout-route-top-3.png` shows the routed top of run route-top-3 (flow
-6ef681e, RTL 33db1a4) from its GDS, and `runs/layout-route-top-1.png` that of
-route-top-1 (commit d62ea3f), both written by `flow/picture.py`.
+`runs/layout-patch-top-1.png` shows the routed top of run patch-top-1 (flow
+51a4436, RTL 33db1a4) from its GDS, `runs/layout-route-top-3.png` that of route-top-3
+(flow 6ef681e) and `runs/layout-route-top-1.png` that of route-top-1 (commit d62ea3f),
+all written by `flow/picture.py`.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
@@ -26,8 +27,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +19.9 ps (sign-off, whole run signoff-top-3); flat timing across both levels: +22.5 ps | route-3, 6b8d90d; route-top-3, 6ef681e with RTL 33db1a4 |
-| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: +1.5 ps (sign-off, signoff-top-3); flat timing: -12.9 ps at SS on input-port paths, a listed miss | route-3, 6b8d90d; route-top-3, 6ef681e |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | route-3, 6b8d90d; patch-top-1, 51a4436 with RTL 33db1a4 |
+| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: +0.4 ps at FF (sign-off, signoff-top-6); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | route-3, 6b8d90d; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; the bench's bound of 12 holds in gate simulation on both netlists of the slice (route-1) and of the top (route-top-1) | bench `latency`; route-1; route-top-1 |
@@ -35,27 +36,30 @@ The specification is in `doc/specification.rst`, every port and register in
 | slice outline | width 1.6 times height | 146.88 x 91.80 um (1.600) | route-2, 7411a06 |
 | plain channels between slices | at most 12 um | 6.0 um | place-1, f01816c |
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
-| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 2.07% (VSS) against its 1.9% share, a miss (signoff-top-3); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3); the project's check at 1.25 times the power: every slice instance within 15.9 mV of 21.0, the top's grid 33.7 mV (VSS), a miss | route-top-3, 6ef681e; route-3, 6b8d90d |
-| power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-3; route-top-1: 18.4 mW) | route-3, 6b8d90d; route-top-3, 6ef681e |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off, SIGNOFF OPEN with 28 checks passed (run signoff-top-3b). Its whole run signoff-top-3 passes timing, clocks, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants and records its figures; IR (2.07% against 1.9%) and slew on 5 pins (worst 0.428 ns against 0.32, a 149 um scan net along a channel) miss (`runs/route-top-3.rst`) | route-3, 6b8d90d; route-top-3, 6ef681e; `signoff/pending` |
+| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3); the two levels sum to 1.91%. The project's check at 1.25 times the power: every slice instance within 11.4 mV of 21.0, the top's grid 26.4 mV (VSS), a miss that reads about 1.9 times sign-off's drop | patch-top-1, 51a4436; route-3, 6b8d90d |
+| power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-6; route-top-1: 18.4 mW) | route-3, 6b8d90d; patch-top-1, 51a4436 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off, SIGNOFF OPEN on electrical alone (signoff-top-6 on patch-top-1, figures recorded). Slew misses on 2 pins (worst 0.377 ns against 0.32, a 156 um net from the east strip to the west strip); timing, clocks, IR, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants pass (`runs/patch-top.rst`) | route-3, 6b8d90d; patch-top-1, 51a4436; `signoff/pending` |
 
-The slice is signed off (route-3). The top is not: every open item stands in
-`signoff/pending` with its figure.
+The slice is signed off (route-3). The top is not: its one open item, slew on two
+pins, stands in `signoff/pending` with its figure, as do the project's IR check's miss.
 
-Known weaknesses, found by reading route-top-3 and not yet mended:
+Known weaknesses, found by reading route-top-3 and patch-top-1 and not yet mended:
 - The tree stage gives a buffer of its own to every input pin far from the driver of a
   net driven by a `clkbuf_*` or `wire*` cell, and `wire*` also names `repair_design`'s
   buffers on data nets: 48 of route-top-3's 56 far buffers stand on data nets, most
   of them scan nets.
 - The top's channels between slices carry no rows, so a net from the east strip to
-  the west strip cannot get a repeater; one such scan net misses the slew limit.
-- The flow's extraction gives the cuts no resistance, where sign-off's does: the flow
-  read three inverters as met that sign-off found up to 2.9 ps over the slew limit.
-- The top's tree balances the slices' clock branch against the top's registers on
-  estimated wires (within 9.8 ps); after routing, flat timing puts the slices'
-  registers 44 ps before the top's at SS. The top's port budgets count from the mean
-  clock arrival of the level being timed, which in flat timing includes the slices'
-  registers, and input-port hold paths into late top registers miss by up to 12.9 ps.
+  the west strip cannot get a repeater. The last repair stage routes the worst of
+  them from M4, and one more such net still misses the slew limit.
+- The routed repair and local repair stages extract without the cuts' resistance,
+  which sign-off counts. Only the top's last repair stage extracts with it, and its
+  slew figures matched sign-off's.
+- The tree stage balances the slices' clock branch against the slice's insertion from
+  the slice's own report, which counts the clock port's driving cell (283.0 ps against
+  261.7 ps from the pin on, at SS). The top's last repair stage delays the branch
+  again on routed wires.
+- The project's IR check reads the top's grid at about 1.9 times sign-off's drop on the
+  same layout. Its feed points and sign-off's differ, and the cause is not traced.
 
 ## RTL freeze
 
@@ -84,6 +88,7 @@ synthesized with the slices as black boxes. It takes about 20 minutes.
 |---|---|
 | `make slice-place`, `make top-place` | the flow through placement |
 | `make slice-final`, `make top-final` | the flow to GDS |
+| `make top-patch` | the top's last repair stage, on the local repair's database |
 | `make views` | the hand-off views of both levels |
 | `make signoff` | every level to GDS, the sign-off command at both levels, and the project's checks |
 | `make checks` | the project's own checks (reset X-state, SLVT share, scan shift, flat timing, per-instance IR) |
