@@ -88,6 +88,14 @@ Results
      - OPEN: electrical (signoff-top-6, recorded)
      - stopped after slack failed
 
+Patch-top-1's first whole sign-off run (signoff-top-4, with route-top-3's pending rows)
+ended ``SIGNOFF FAIL stq_top (not signed off): 28 passed; failed: ir; open:
+electrical``, where IR failed only because its pending row had nothing left to cover.
+With the pending rows renewed, the recorded run (signoff-top-6, ``signoff run
+signoff/stq_top.toml -j 12 --record``) on the same layout ended ``SIGNOFF OPEN stq_top
+(not signed off): 28 passed; open: electrical``, with ``drop`` 1.60% on VSS and 1.52%
+on VDD.
+
 Patch-top-1's own log: ``patch: routed setup 22.5 ps, hold -0.0 ps, 5 slew
 violations`` on route-top-3 with the cuts' resistance (the same five pins as
 sign-off), ``core_clk: blocks 48.6 ps early`` (two delay buffers, then 9.7 ps),
