@@ -82,16 +82,22 @@ puts "cts: $moved leaf buffers moved to the middle of their registers"
 
 # Give each register that lies far from its leaf buffer a buffer of its own, where a
 # level asks for it. On the top, the slices' reset copies share a leaf along the column.
+# The nets are the timer's clock nets. A choice by driver name (clkbuf_* and wire*) also
+# took the buffers that repair puts on data nets, and route-top-3 had 48 of its 56 far
+# buffers on data and scan nets.
 if {[info exists ::env(CTS_LEAF_SPAN)]} {
   set span [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [get_full_name $net] 1
+  }
+  if {![dict size $clock_nets]} {
+    error "cts: the timer finds no clock net"
+  }
   set far {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set name [[$driver getInst] getName]
-    if {![string match clkbuf_* $name] && ![string match wire* $name]} {
+    if {$driver eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -243,15 +249,23 @@ proc pin_arrival {pin clock} {
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrival $clock ss]]
 }
+# The block's insertion is the abstract's figure, timed from the block's clock pins. The
+# block's final report times its clock ports through a driving cell, 21 ps more on the
+# slice at SS, whose delay the top's own buffer beside the pin takes over.
 if {[dict size $block_pins]} {
   set insertion [dict create]
-  set handle [open $::env(CTS_BLOCK_SUMMARY)]
+  set handle [open $::env(CTS_BLOCK_INSERTION)]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)_latency_ss_ps (\S+)$} $line -> clock value]} {
+    if {[regexp {^(\S+)_insertion_ss_ps (\S+)$} $line -> clock value]} {
       dict set insertion $clock $value
     }
   }
   close $handle
+  foreach clock $::env(CTS_BLOCK_PINS) {
+    if {![dict exists $insertion $clock]} {
+      error "cts: $::env(CTS_BLOCK_INSERTION) gives no insertion for $clock"
+    }
+  }
   dict for {root iterms} $block_pins {
     set clock [get_name [get_clocks $root]]
     set pins {}

@@ -26,10 +26,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
-# Extract and read the parasitics at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
-write_spef $build/final.spef
+# Extract with the cuts' resistance, as sign-off does, and read the parasitics at each
+# corner
+source flow/cuts.tcl
+extract_with_cuts $build/final.spef
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 

@@ -56,9 +56,10 @@ stq_slice_ROUTING := MIN_LAYER=M2 MAX_LAYER=M6
 stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP7_75t_L
 stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
 stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_SUMMARY= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
+  CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_INSERTION= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=6 ECO_HOLD_MARGIN=6
-stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5
+stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5
+stq_slice_PLAN :=
 stq_slice_LAST := touchup
 stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
@@ -80,11 +81,11 @@ stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
 stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP7_75t_L
 stq_top_SCAN := SCAN_CHAINS="core_clk:36-42 ring_clk:43" SCAN_BLOCKS=stq_slice SCAN_LIMIT=600
 stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_SUMMARY=$(BUILD)/stq_slice/reports/final_summary.txt \
+  CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_INSERTION=$(BUILD)/stq_slice/insertion.txt \
   CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
   CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4 ECO_SKEW_LIMIT=40 ECO_SLEW_MARGIN=5
-stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
+stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
 # The bumps' pads are 16 um wide, as in the top's grid script, and the M8 and M9 straps
 # under them end 2.0 um wide, the deck's widest
 TOP_PAD_WIDTH := 16.0
@@ -96,7 +97,7 @@ stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
 stq_top_VIEW_TT = $(BUILD)/stq_slice/stq_slice_tt.lib
 stq_top_VIEWS = $(BUILD)/stq_slice/stq_slice.lef $(stq_top_VIEW_SS) $(stq_top_VIEW_FF) $(stq_top_VIEW_TT) \
-  $(BUILD)/stq_slice/reports/final_summary.txt
+  $(BUILD)/stq_slice/insertion.txt
 
 # Environment of a stage: the level, its views and its settings
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
@@ -110,7 +111,8 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
 # An OpenROAD stage of level $(1): stage $(2) reads the database of stage $(3)
 define openroad_stage
 $$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
-	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl flow/repair.tcl flow/cuts.tcl \
+	  $$($(1)_PLAN) $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"

@@ -11,6 +11,13 @@ read_sdc $::env(SDC)
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+
+# A level's own plan for its nets and routing layers, where it has one (the top's channels)
+if {[info exists ::env(ROUTE_PLAN)]} {
+  source $::env(ROUTE_PLAN)
+  plan_nets
+  plan_routing_layers
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
@@ -32,8 +39,14 @@ if {$overflow < 0} {
 }
 estimate_parasitics -global_routing
 
-# Repair with the routed parasitics, setup first with SLVT allowed, then hold
-repair_design
+# Repair with the routed parasitics, setup first with SLVT allowed, then hold. Slew is
+# repaired with a margin, where a level asks for one, because detailed routing
+# lengthens nets (route-2: a buffer into 101 pins ended 8 ps over the limit at FF).
+if {[info exists ::env(GR_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(GR_SLEW_MARGIN)
+} else {
+  repair_design
+}
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells

@@ -1,4 +1,5 @@
 # Shared steps of the repair stages on a routed database (eco, touchup)
+source flow/cuts.tcl
 
 # Open a routed database of this level, timed on its extracted parasitics
 proc open_routed {stage} {
@@ -8,6 +9,10 @@ proc open_routed {stage} {
   source $::env(KIT)/setRC.tcl
   read_checked_sdc
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+  if {[info exists ::env(ROUTE_PLAN)]} {
+    source $::env(ROUTE_PLAN)
+    plan_routing_layers
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set ::clock_tree_built 1
@@ -110,7 +115,7 @@ proc route_high {nets} {
 }
 
 # Route the nets whose wires were taken off, write the database, and time it on
-# extracted parasitics
+# extracted parasitics that count the cuts, as sign-off does
 proc route_and_report {stage extra {high_nets {}}} {
   global_route -end_incremental
   route_high $high_nets
@@ -120,10 +125,8 @@ proc route_and_report {stage extra {high_nets {}}} {
   puts "router violations: $violations"
   write_db $::env(BUILD_DIR)/$stage.odb
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
   set spef $::env(BUILD_DIR)/$stage.spef
-  write_spef $spef
+  extract_with_cuts $spef
   read_spef -corner ss $spef
   read_spef -corner ff $spef
   report_stage $stage [dict merge [dict create router_violations $violations] $extra]

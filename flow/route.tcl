@@ -16,11 +16,10 @@ set violations [router_violations $reports/route_drc.rpt]
 puts "router violations: $violations"
 write_db $::env(BUILD_DIR)/route.odb
 
-# Time the routed design on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+# Time the routed design on extracted parasitics that count the cuts, as sign-off does
+source flow/cuts.tcl
 set spef $::env(BUILD_DIR)/route.spef
-write_spef $spef
+extract_with_cuts $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 set ::clock_tree_built 1

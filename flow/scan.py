@@ -139,35 +139,73 @@ def share(counts, chains):
     return shares
 
 
-# Cut each region into bands of equal count from north to south, one chain a band. Each
-# chain runs east along the north half of its band and back west along the south half,
-# so it starts and ends near the scan pins on the west edge.
+# Share a domain's chains between the regions when they split evenly. When they do not,
+# one chain bridges them: each region keeps whole chains of about the mean length, and
+# the bridge takes the rest of each region, so that it alone crosses between the
+# regions once (the top's seven core chains: 2,553 flops west and 1,235 east).
+def bridged_share(counts, chains):
+    total = sum(counts)
+    target = -(-total // chains)
+    whole = [count // longest for count in counts]
+    while sum(whole) > chains - 1:
+        whole[whole.index(max(whole))] -= 1
+    while sum(whole) < chains - 1:
+        index = max(range(len(counts)), key=lambda index: counts[index] / (whole[index] + 1))
+        whole[index] += 1
+    rest = [max(count - number * target, 0) for count, number in zip(counts, whole)]
+    if sum(rest) > longest:
+        rest = [max(count - number * longest, 0) for count, number in zip(counts, whole)]
+    if sum(rest) > longest or any(count - part > number * longest for count, part, number in zip(counts, rest, whole)):
+        raise SystemExit(f"scan: {total} flops do not fit {chains} chains of at most {longest}")
+    return whole, rest
+
+
+# Cut a group of flops into chains of equal count from north to south, one chain a band.
+# Each chain runs east along the north half of its band and back west along the south
+# half, so it starts and ends near the scan pins on the west edge.
+def bands(members_of, count):
+    orders = []
+    for index in range(count):
+        band = members_of[index * len(members_of) // count:(index + 1) * len(members_of) // count]
+        half = len(band) // 2
+        north = sorted(band[:half], key=lambda inst: (centre(inst)[0], inst.getName()))
+        south = sorted(band[half:], key=lambda inst: (-centre(inst)[0], inst.getName()))
+        orders.append(north + south)
+    return orders
+
+
 chains = []
 for clock, bits in ports_of_clock.items():
     members = sorted(by_clock[clock], key=lambda inst: (-centre(inst)[1], centre(inst)[0], inst.getName()))
     regions = [[inst for inst in members if region(inst) == index] for index in (0, 1)]
     shares = share([len(members_of) for members_of in regions], len(bits))
-    # Run every chain across the whole level when a region would need chains over the limit
+    orders = []
     if any(count and len(members_of) > count * longest for members_of, count in zip(regions, shares)):
-        print(f"{level}: the {clock} chains cross the hardened blocks, because the regions do not split evenly")
-        regions = [members, []]
-        shares = [len(bits), 0]
+        whole, rest = bridged_share([len(members_of) for members_of in regions], len(bits))
+        bridge = []
+        for members_of, number, part in zip(regions, whole, rest):
+            kept = members_of[:len(members_of) - part]
+            if number:
+                orders += bands(kept, number)
+            bridge += bands(members_of[len(members_of) - part:], 1)[0] if part else []
+        orders.append(bridge)
+        print(f"{level}: {clock}: the regions do not split evenly, so one chain of {len(bridge)} flops bridges them"
+              f" ({rest[0]} west, {rest[1]} east)")
+    else:
+        for members_of, count in zip(regions, shares):
+            if count:
+                orders += bands(members_of, count)
     bits = sorted(bits, key=lambda bit: -block.findBTerm(f"scan_in[{bit}]").getBBox().yMin())
-    for members_of, count in zip(regions, shares):
-        taken, bits = bits[:count], bits[count:]
-        for index, bit in enumerate(taken):
-            band = members_of[index * len(members_of) // count:(index + 1) * len(members_of) // count]
-            half = len(band) // 2
-            north = sorted(band[:half], key=lambda inst: (centre(inst)[0], inst.getName()))
-            south = sorted(band[half:], key=lambda inst: (-centre(inst)[0], inst.getName()))
-            order = north + south
-            # Never end a chain on a synchronizer's first stage, whose output would reach a port
-            if order and first_stage(order[-1]):
-                last = next(position for position in range(len(order) - 1, -1, -1) if not first_stage(order[position]))
-                order.append(order.pop(last))
-            if len(order) > longest:
-                raise SystemExit(f"scan: chain {bit} holds {len(order)} flops, over the limit of {longest}")
-            chains.append((bit, clock, order))
+    if len(orders) != len(bits):
+        raise SystemExit(f"scan: {clock} has {len(orders)} chains for {len(bits)} port bits")
+    for bit, order in zip(bits, orders):
+        # Never end a chain on a synchronizer's first stage, whose output would reach a port
+        if order and first_stage(order[-1]):
+            last = next(position for position in range(len(order) - 1, -1, -1) if not first_stage(order[position]))
+            order.append(order.pop(last))
+        if len(order) > longest:
+            raise SystemExit(f"scan: chain {bit} holds {len(order)} flops, over the limit of {longest}")
+        chains.append((bit, clock, order))
 
 # Stitch each chain: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 for bit, clock, order in chains:

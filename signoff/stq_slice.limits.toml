@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at 53% utilization, width 1.6 times height (146.88 x 91.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -89,7 +89,12 @@ min = 4.0
 figure = "bench_descriptors_per_cycle"
 min = 4.0
 
-# doorbell-to-descriptor latency, worst over the runs that print it
+# doorbell-to-descriptor latency, worst over the runs that print it (FIGURE latency_cycles)
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 12
+
+# outline: four slices stacked with channels of at most 12 um, and the west and east strips
+[[goal]]
+figure = "die_area_um2"
+max = 78000
