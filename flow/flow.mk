@@ -57,9 +57,10 @@ stq_slice_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP
 stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
 stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_INSERTION= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
-  CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=6 ECO_HOLD_MARGIN=6
+  CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=8 ECO_HOLD_MARGIN=8 ROUTED_HOLD_FLOOR=6
 stq_slice_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5
 stq_slice_PLAN :=
+stq_slice_GRID :=
 stq_slice_LAST := touchup
 stq_slice_BLOCK_GDS :=
 stq_slice_VIEWS :=
@@ -84,14 +85,20 @@ stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_
   CTS_BLOCKS=stq_slice CTS_BLOCK_PINS="core_clk ring_clk" CTS_BLOCK_INSERTION=$(BUILD)/stq_slice/insertion.txt \
   CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
-  CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4 ECO_SKEW_LIMIT=40 ECO_SLEW_MARGIN=5
+  CTS_MAX_WIRE=100 HOLD_MARGIN=6 ECO_HOLD_MARGIN=4 ROUTED_HOLD_FLOOR=2 ECO_SKEW_LIMIT=40 ECO_SLEW_MARGIN=5
 stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
-# The bumps' pads are 16 um wide, as in the top's grid script, and the M8 and M9 straps
-# under them end 2.0 um wide, the deck's widest
+# The top's plan for the nets that cross the slice column: one driver for each slice on
+# nets into several slices, a strong driver for the far side of each crossing net, and
+# no M2 or M3 in the channels
+stq_top_PLAN := flow/stq_top_plan.tcl
+stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_STRIP_REACH=4.0 \
+  PLAN_SLICE_BUFFER=BUFx6f_ASAP7_75t_L PLAN_CHANNEL_BUFFER=BUFx12f_ASAP7_75t_L
+# The bumps' pads are 16 um wide, as in the top's grid script, which draws the M8 and M9
+# straps 2.0 um wide
 TOP_PAD_WIDTH := 16.0
 TOP_STRAP_WIDTH := 2.0
-stq_top_PATCH := PATCH_BLOCK_INSERTION=$(BUILD)/stq_slice/insertion.txt PATCH_BALANCE_ROUNDS=4 PATCH_BALANCE_LIMIT=12 PATCH_LIFT_LENGTH=20 PATCH_STRAP_LAYERS="M8 M9" PATCH_STRAP_WIDTH=$(TOP_STRAP_WIDTH)
-stq_top_LAST := patch
+stq_top_GRID := PAD_WIDTH=$(TOP_PAD_WIDTH) STRAP_WIDTH=$(TOP_STRAP_WIDTH)
+stq_top_LAST := touchup
 stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
@@ -106,7 +113,7 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
   LIBS_FF="$(LVT_FF_LIBS) $(SLVT_FF_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_FF)" \
   LIBS_TT="$(LVT_TT_LIBS) $(SLVT_TT_LIBS) $($(1)_MACRO_LIBS) $($(1)_VIEW_TT)" \
   SDC=$($(1)_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  $($(1)_FLOORPLAN) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE) $($(1)_SCAN) $($(1)_CLOCK) $($(1)_ROUTE)
+  $($(1)_FLOORPLAN) $($(1)_GRID) $($(1)_MACROS) $($(1)_ROUTING) $($(1)_PLACE) $($(1)_SCAN) $($(1)_CLOCK) $($(1)_ROUTE)
 
 # An OpenROAD stage of level $(1): stage $(2) reads the database of stage $(3)
 define openroad_stage
@@ -169,7 +176,7 @@ $$($(1)_DIR)/taps.odb: $$($(1)_DIR)/taps.stamp
 	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/taps.log flow/taps.tcl
 
 $$($(1)_DIR)/grid.stamp: FORCE | $$($(1)_DIR)/taps.odb $$($(1)_VIEWS)
-	@$(STAMP) $$@ $$($(1)_DIR)/taps.odb $$($(1)_VIEWS) flow/grid.tcl flow/$(1)_grid.tcl
+	@$(STAMP) $$@ $$($(1)_DIR)/taps.odb $$($(1)_VIEWS) flow/grid.tcl flow/$(1)_grid.tcl -- $$($(1)_GRID)
 $$($(1)_DIR)/grid.odb: $$($(1)_DIR)/grid.stamp
 	@echo "== $(1): power grid"
 	@env $$($(1)_SETTINGS) $(OPENROAD) -log $$(@D)/logs/grid.log flow/grid.tcl
@@ -211,19 +218,6 @@ endef
 $(eval $(call level_rules,stq_slice))
 $(eval $(call level_rules,stq_top))
 
-# Last repair of the top, on parasitics that count the cuts' resistance, which are
-# extracted in a session of their own because extraction drops the router's patches
-$(BUILD)/stq_top/patch.stamp: FORCE | $(BUILD)/stq_top/touchup.odb $(stq_top_VIEWS) $(BUILD)/stq_slice/insertion.txt
-	@$(STAMP) $@ $(BUILD)/stq_top/touchup.odb $(stq_top_VIEWS) $(BUILD)/stq_slice/insertion.txt flow/patch.tcl flow/extract.tcl flow/cuts.tcl \
-	  flow/repair.tcl flow/libs.tcl flow/report.tcl $(stq_top_SDC_FILES) -- $(stq_top_SETTINGS) $(stq_top_PATCH)
-$(BUILD)/stq_top/patch.odb: $(BUILD)/stq_top/patch.stamp
-	@mkdir -p $(@D)/reports $(@D)/logs
-	@echo "== stq_top: last repair with the cuts' resistance"
-	@env $(stq_top_SETTINGS) INPUT=touchup $(OPENROAD) -log $(@D)/logs/patch_extract.log flow/extract.tcl
-	@/usr/bin/time -f "stq_top patch: %e s" -o $(@D)/logs/patch.time \
-	  env $(stq_top_SETTINGS) $(stq_top_PATCH) $(ROUTE_OPENROAD) -log $(@D)/logs/patch.log flow/patch.tcl
-	@cat $(@D)/logs/patch.time
-
 # Abstract of the routed slice: one LEF and one Liberty view per corner, each corner in
 # a session of its own, because a session with both gives every view the slow arcs, and
 # the clock insertion from the slice's pins on.
@@ -259,5 +253,3 @@ $(foreach stage,$(LEVEL_STAGES),$(eval top-$(stage): $(BUILD)/stq_top/$(subst -,
 slice-final: $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.gds
 slice-abstract: $(BUILD)/stq_slice/stq_slice.lef
 top-final: $(BUILD)/stq_top/final.odb $(BUILD)/stq_top/final.gds
-.PHONY: top-patch
-top-patch: $(BUILD)/stq_top/patch.odb

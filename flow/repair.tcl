@@ -22,8 +22,8 @@ proc open_routed {stage} {
 }
 
 # Worst setup at SS, worst hold at either corner (ps) and the count of slew violations.
-# Hold must clear 2 ps to count as met, which covers the difference to sign-off's own
-# extraction seen so far.
+# Hold must clear the level's floor to count as met (the specification's clock trees
+# section derives it).
 proc routed_figures {stage} {
   set ss [sta::find_scene ss]
   set ff [sta::find_scene ff]
@@ -31,7 +31,7 @@ proc routed_figures {stage} {
   set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $ss min]], [sta::time_sta_ui [sta::worst_slack_scene $ff min]])}]
   set slews [sta::max_slew_violation_count]
   puts [format "%s: routed setup %.1f ps, hold %.1f ps, %d slew violations" $stage $setup $hold $slews]
-  return [dict create setup $setup hold $hold slews $slews met [expr {$setup >= 0 && $hold >= 2.0 && $slews == 0}]]
+  return [dict create setup $setup hold $hold slews $slews met [expr {$setup >= 0 && $hold >= $::env(ROUTED_HOLD_FLOOR) && $slews == 0}]]
 }
 
 # Keep the input database as this stage's result

@@ -1,13 +1,15 @@
 # Top grid
 
 # Bumps alternate VDD and VSS on a 50 um pitch from (25, 25), so each rail's bumps lie
-# 70.7 um apart on the diagonal. M8 and M9 carry 1.6 um VDD and VSS straps evenly
+# 70.7 um apart on the diagonal. M8 and M9 carry 2.0 um VDD and VSS straps evenly
 # interleaved, eight pairs to a bump pitch, with a pair beside every bump line so that
-# each 16 um pad lies over two straps of its own rail.
+# each 16 um pad lies over two straps of its own rail. The straps are the deck's widest:
+# at 1.6 um the top's share of the drop was 2.07% against its 1.9% (route-top-3), and
+# at 2.0 um 1.60% (patch-top-1, where they were widened after routing).
 set bump_pitch 50.0
-set pad_width 16.0
+set pad_width $::env(PAD_WIDTH)
 set strap_pitch [expr {$bump_pitch / 8}]
-set thick_width 1.6
+set thick_width $::env(STRAP_WIDTH)
 set thick_spacing [expr {$strap_pitch / 2 - $thick_width}]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]

@@ -1,0 +1,229 @@
+# The top's plan for the nets that cross its channels, read by the global route stage
+# before routing and by the routed repair stages before their incremental routing
+#
+# The slices stand in one column between the west and the east strip, with channels of
+# 6 um between them and narrow margins at the die's north and south edges. No channel
+# holds rows, so a net that runs through one can get no repeater there. Route-top-3 and
+# patch-top-1 left two kinds of net over the slew limit at sign-off: a net from the east
+# strip to the west one, routed 156 um on M2 through a channel, and an inverter in the
+# west strip that drove the same input of all four slices over 290 um of M3. This plan
+# gives each slice its own driver in the strip beside its pin, gives every net that
+# crosses between the strips a strong driver for its far side, and keeps the channel
+# runs off M2 and M3.
+
+# Boxes of the channels (um): the gaps between the slices and the margins at the die's
+# north and south edges, across the slice column
+proc plan_slices {} {
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(CTS_BLOCKS)} {
+      lappend slices $inst
+    }
+  }
+  if {![llength $slices]} {
+    error "plan: the level has no slice"
+  }
+  return $slices
+}
+proc channel_boxes {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set west {}
+  set east {}
+  set spans {}
+  foreach inst [plan_slices] {
+    set box [$inst getBBox]
+    lappend west [$box xMin]
+    lappend east [$box xMax]
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  set x1 [tcl::mathfunc::min {*}$west]
+  set x2 [tcl::mathfunc::max {*}$east]
+  set spans [lsort -integer -index 0 $spans]
+  set die [$block getDieArea]
+  set edges [list [$die yMin]]
+  foreach span $spans {
+    lappend edges {*}$span
+  }
+  lappend edges [$die yMax]
+  set boxes {}
+  foreach {y1 y2} $edges {
+    if {$y2 > $y1} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($units)}}]
+    }
+  }
+  return $boxes
+}
+
+# Keep the channel runs off M2 and M3, whose resistance left the 156 um net at 0.377 ns
+# of slew against 0.32 at FF. Horizontal runs then take M4 or M6, vertical jogs M5.
+proc plan_routing_layers {} {
+  foreach box [channel_boxes] {
+    foreach layer $::env(PLAN_CHANNEL_BLOCKED) {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    }
+    puts [format "plan: channel %.2f %.2f %.2f %.2f kept off %s" {*}$box $::env(PLAN_CHANNEL_BLOCKED)]
+  }
+}
+
+proc plan_clock_nets {} {
+  set names [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set names [get_full_name $net] 1
+  }
+  if {![dict size $names]} {
+    error "plan: the timer finds no clock net"
+  }
+  return $names
+}
+proc plan_point {iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {($box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+proc plan_driver_is_tie {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Give every net that reaches the same input of two slices or more one buffer for each
+# slice, placed in the strip beside the slice's pins
+proc plan_slice_drivers {clock_nets} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach inst [plan_slices] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      dict lappend groups [get_full_name $net] [list $inst $pin]
+    }
+  }
+  set nets 0
+  set buffers 0
+  dict for {name members} $groups {
+    set slices [lsort -unique [lmap member $members {[lindex $member 0] getName}]]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0 1]]]
+    if {[llength $slices] < 2 || [dict exists $clock_nets $name] || [plan_driver_is_tie $db_net]} {
+      continue
+    }
+    incr nets
+    foreach slice $slices {
+      set pins {}
+      set ys {}
+      set west 1
+      foreach member $members {
+        lassign $member inst pin
+        if {[$inst getName] ne $slice} {
+          continue
+        }
+        lappend pins $pin
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [plan_point $iterm] x y
+        lappend ys $y
+        set box [$inst getBBox]
+        set west [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      }
+      set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
+      set x [expr {$west ? [$box xMin] / double($units) - $::env(PLAN_STRIP_REACH) : [$box xMax] / double($units) + $::env(PLAN_STRIP_REACH)}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      insert_buffer -buffer_cell $::env(PLAN_SLICE_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list $x $y] -buffer_name plan_slice -net_name plan_slice
+      incr buffers
+    }
+  }
+  puts "plan: $nets nets into several slices given $buffers drivers, one beside each slice"
+}
+
+# List the nets with pins on both sides of the slice column, and give each net's far side
+# a strong buffer beside its driver. A slice pin counts on the side of the column that it
+# faces. Clock nets are listed but left to the tree.
+proc plan_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc plan_crossing_nets {clock_nets} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set west_edges {}
+  set east_edges {}
+  foreach inst [plan_slices] {
+    lappend west_edges [[$inst getBBox] xMin]
+    lappend east_edges [[$inst getBBox] xMax]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$west_edges] + [tcl::mathfunc::max {*}$east_edges]) / 2.0 / $units}]
+  set report [open $::env(BUILD_DIR)/reports/channel_nets.rpt w]
+  puts $report "# Nets with pins on both sides of the slice column, before global routing"
+  puts $report "# name kind driver pins_west pins_east span_um"
+  set crossing 0
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver_point {}
+    set driver_name {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set point [plan_point $iterm]
+      if {[$iterm isOutputSignal]} {
+        set driver_point $point
+        set driver_name [[[$iterm getInst] getMaster] getName]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm $point]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_point $point
+        set driver_name port
+      } else {
+        lappend loads [list {} $point]
+      }
+    }
+    if {$driver_point eq ""} {
+      continue
+    }
+    set driver_west [expr {[lindex $driver_point 0] < $middle}]
+    set near {}
+    set far {}
+    foreach load $loads {
+      if {([lindex $load 1 0] < $middle) == $driver_west} {
+        lappend near $load
+      } else {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr crossing
+    set xs [lmap load $loads {lindex $load 1 0}]
+    lappend xs [lindex $driver_point 0]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set kind [expr {[dict exists $clock_nets [$net getName]] ? "clock" : "data"}]
+    puts $report [format "%s %s %s %d %d %.1f" [$net getName] $kind $driver_name \
+      [expr {$driver_west ? [llength $near] : [llength $far]}] [expr {$driver_west ? [llength $far] : [llength $near]}] $span]
+    set far_iterms [lmap load $far {lindex $load 0}]
+    if {$kind eq "clock" || "" in $far_iterms || [plan_driver_is_tie $net]} {
+      continue
+    }
+    set pins [lmap iterm $far_iterms {plan_sta_pin $iterm}]
+    insert_buffer -buffer_cell $::env(PLAN_CHANNEL_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $driver_point -buffer_name plan_channel -net_name plan_channel
+    incr buffered
+  }
+  close $report
+  puts "plan: $crossing nets cross the slice column, $buffered given a $::env(PLAN_CHANNEL_BUFFER) for their far side"
+}
+
+proc plan_nets {} {
+  set clock_nets [plan_clock_nets]
+  plan_slice_drivers $clock_nets
+  plan_crossing_nets $clock_nets
+  detailed_placement -max_displacement 50
+  check_placement -verbose
+  estimate_parasitics -placement
+}
