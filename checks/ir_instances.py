@@ -22,6 +22,7 @@ parser.add_argument("--supply", type=float, default=0.7)
 parser.add_argument("--limit-pct", type=float, default=3.0)
 parser.add_argument("--bump-size", type=float, required=True)
 parser.add_argument("--pad-width", type=float, required=True)
+parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--out", default="build/checks/ir_instances")
 arguments = parser.parse_args()
 
@@ -126,7 +127,7 @@ def run_level(level, database, sdc, power, bumps, block_master):
     print(f"ir_instances: {level}: analyze_power_grid on {database}", flush=True)
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                                      "checks/ir_level.tcl"], env=environment, stdout=log,
                                     stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:

@@ -400,24 +400,58 @@ before the 98th percentile of all register arrivals gets one BUFx2 at its input,
 up to eight rounds in the slice and twelve in the top.
 
 The slice's insertion delay, from its ``core_clk`` pin to the mean of its
-registers, is about 290 ps at SS and 170 ps at FF (the final figures are in
-``runs/runs.rst``), and its ``ring_clk`` insertion about 65 ps at SS. The slice's
-Liberty views carry these delays. The top's tree keeps the slices' clock pins off
-its own tree and feeds them from a branch of their own on the clock root, with one
-buffer beside each pin, and delays that branch or the rest of the root until the
-slices' registers, at the pin arrival plus the slice's insertion delay, meet the
-top's registers within about 12 ps. In the top only ``core_clk`` is balanced leaf by
-leaf, each leaf judged by its latest register, and a register more than 60 um from
-its leaf buffer gets a buffer of its own, as do clock wires over 100 um. Since the
-leaf balancing delays a leaf driver as a whole, a register that hangs on a delayed leaf
-through such a buffer comes out late; the repair stage on the routed top moves that
-buffer's input to the net upstream on the same branch, below the same clock gate,
-whose arrival brings the register nearest the mean, for every ``core_clk`` register
-more than 40 ps after the mean at SS.
+registers, is about 260 ps at SS and its ``ring_clk`` insertion about 52 ps (route-3).
+The abstract stage writes both figures with the slice's Liberty views, timed from the
+pins without a driving cell. The top's tree keeps the slices' clock pins off its own
+tree and feeds them from a branch of their own on the clock root, with one buffer
+beside each pin, and delays that branch or the rest of the root until the slices'
+registers, at the pin arrival plus the abstract's insertion, meet the top's registers
+within about 12 ps. The slice's own final report times the clock ports through a
+driving cell (21 ps more at SS), whose delay the top's buffer beside the pin takes
+over, so the tree never reads that report.
 
-After the repair stage on the routed database, which routes the level again, a local
-repair stage mends what that pass left: slew with a 5% margin, setup and hold, then
-routes again only the nets of the changed cells and of every cell within 3 um of them.
+In the top only ``core_clk`` is balanced leaf by leaf, each leaf judged by its latest
+register. A register more than 60 um from its leaf buffer gets a buffer of its own,
+as do clock wires over 100 um. Both are chosen among the timer's clock nets only.
+Since the leaf balancing delays a leaf driver as a whole, a register that hangs on a
+delayed leaf through such a buffer comes out late. The repair stage on the routed top
+moves that buffer's input to the net upstream on the same branch, below the same
+clock gate, whose arrival brings the register nearest the mean, for every
+``core_clk`` register more than 40 ps after the mean at SS.
+
+Every stage after detailed routing extracts with the kit's via resistance, as
+sign-off does. The repair stage on the routed database keeps it unchanged when setup,
+hold and slew are met, and otherwise repairs and routes the level again. A local
+repair stage then mends what that pass left (slew with a 5% margin, setup and hold)
+and routes the level again.
+
+Hold margins
+~~~~~~~~~~~~
+
+Each level repairs hold with a margin, and counts a routed stage as met only above a
+floor. The margins come from the offsets between the flow's figures and the final
+judgement of the same paths.
+
+.. list-table:: Hold margins
+   :header-rows: 1
+
+   * - Level
+     - Offset seen
+     - Repair margin
+     - Routed floor
+   * - ``stq_slice``
+     - 4 to 6 ps worse inside the top (flat timing) than alone, and up to 2 ps between
+       the flow's extraction and sign-off's
+     - 8 ps
+     - 6 ps
+   * - ``stq_top``
+     - no level above it, and up to 2 ps between the flow's extraction and sign-off's
+     - 6 ps before routing, 4 ps on the routed database
+     - 2 ps
+
+The slice's floor is its offset inside the top, so that a slice that meets it alone
+still meets hold in flat timing. Its margin adds the 2 ps between the two
+extractions. The top's floor is that 2 ps alone.
 
 Test
 ----
@@ -546,6 +580,21 @@ the ``m_axi`` pins. The east strip holds egress lane ``i`` beside slice ``i`` an
 event steering at the middle. The top routes signals on M2 to M7, and M8 and M9 carry
 power only.
 
+The channels hold no rows, so a net that crosses the slice column can get no repeater
+on the way. Before global routing the flow plans these nets by query:
+
+* A net into the same input of two slices or more gets one BUFx6f for each slice,
+  placed in the strip 4 um from the slice's pins.
+* A net with loads on both sides of the column (completion events, scan, resets and
+  enables) gets a BUFx12f beside its driver for its far side. Clock nets are left to
+  the tree. The list, with each net's span, is written to
+  ``reports/channel_nets.rpt``.
+* The global router gets no M2 or M3 capacity in the channels, so a crossing takes M4
+  or M6 (a 156 um M2 run through a channel missed the slew limit at 0.377 ns).
+* A scan chain stays in one strip. The top's 2,553 west and 1,235 east core flops do
+  not split into seven chains of at most 600, so one chain takes the rest of both
+  strips and crosses once.
+
 Four slices of about 90 um with three 6 um channels take about 380 um, so the die is
 about 200 x 390 um (estimate), with the strips beside the slices. The die is
 recomputed from the first placement of the top.
@@ -602,8 +651,9 @@ sources are points over each bump's pad footprint on M9.
 
 The M8 and M9 straps are laid in VDD/VSS pairs, eight pairs to a bump pitch, so that
 each 16 um bump pad lies over two straps of its own rail. The grid stage lays them
-1.6 um wide, and the top's last repair stage widens them to 2.0 um, the kit's widest
-at the 1 um spacing that long straps need, because no signal uses M8 or M9. The M6 to M7 cuts are spaced
+2.0 um wide, the kit's widest at the 1 um spacing that long straps need, since no
+signal uses M8 or M9. At 1.6 um the top's share of the drop was 2.07% against its 1.9%
+(route-top-3), and at 2.0 um 1.60% (patch-top-1). The M6 to M7 cuts are spaced
 at 0.078 um and the M8 to M9 cuts at 0.114 um, to meet the via spacing rules of the
 kit. The grid is sized for IR at the first full pass and then kept while timing
 closes.

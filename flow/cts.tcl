@@ -89,7 +89,7 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
   set span [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
   set clock_nets [dict create]
   foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [get_full_name $net] 1
+    dict set clock_nets [$net getName] 1
   }
   if {![dict size $clock_nets]} {
     error "cts: the timer finds no clock net"

@@ -69,7 +69,7 @@ proc plan_routing_layers {} {
 proc plan_clock_nets {} {
   set names [dict create]
   foreach net [sta::find_all_clk_nets] {
-    dict set names [get_full_name $net] 1
+    dict set names [$net getName] 1
   }
   if {![dict size $names]} {
     error "plan: the timer finds no clock net"
