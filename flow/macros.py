@@ -81,10 +81,12 @@ else:
     halo = dbu(float(os.environ["HALO"]))
     channel = dbu(float(os.environ["CHANNEL"]))
 
-    # Stack the slices north to south, all in R0 so that their pins keep their edges
+    # Stack the slices north to south, all in R0 so that their pins keep their edges.
+    # Start from the highest M4 track that keeps the north slice inside the core, since
+    # rounding to the nearest track put it 0.012 um over the core's edge.
     slice_x = core.xMin() + dbu(outline["west_width"])
     slice_height = slices[0].getMaster().getHeight()
-    top = core.yMax()
+    top = (core.yMax() - slice_height) // m4_pitch * m4_pitch + slice_height
     for index, inst in enumerate(slices):
         place(inst, slice_x, top - (index + 1) * slice_height - index * channel, "R0")
 
