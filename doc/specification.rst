@@ -576,7 +576,8 @@ R0 so that their pins keep their edges, with 6 um channels between them that are
 blocked for placement. The west strip holds skid FIFO ``i`` beside slice ``i``,
 mirrored with its pins east and centred on its slice, the AXI slave and ingress decode
 at the middle, and the completion engine with its buffer SRAM at the south end beside
-the ``m_axi`` pins. The east strip holds egress lane ``i`` beside slice ``i`` and the
+the ``m_axi`` pins. Skid FIFO 3 would reach into the buffer SRAM's halo when centred,
+so it stands just north of that halo (10.6 um north of centre). The east strip holds egress lane ``i`` beside slice ``i`` and the
 event steering at the middle. The top routes signals on M2 to M7, and M8 and M9 carry
 power only.
 

@@ -79,7 +79,7 @@ proc plan_clock_nets {} {
 proc plan_point {iterm} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
-  return [list [expr {($box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 proc plan_driver_is_tie {net} {
   set driver [$net getFirstOutput]

@@ -43,23 +43,26 @@ The specification is in `doc/specification.rst`, every port and register in
 The slice is signed off (route-3). The top is not: its one open item, slew on two
 pins, stands in `signoff/pending` with its figure, as do the project's IR check's miss.
 
-Known weaknesses, found by reading route-top-3 and patch-top-1 and not yet mended:
-- The tree stage gives a buffer of its own to every input pin far from the driver of a
-  net driven by a `clkbuf_*` or `wire*` cell, and `wire*` also names `repair_design`'s
-  buffers on data nets: 48 of route-top-3's 56 far buffers stand on data nets, most
-  of them scan nets.
-- The top's channels between slices carry no rows, so a net from the east strip to
-  the west strip cannot get a repeater. The last repair stage routes the worst of
-  them from M4, and one more such net still misses the slew limit.
-- The routed repair and local repair stages extract without the cuts' resistance,
-  which sign-off counts. Only the top's last repair stage extracts with it, and its
-  slew figures matched sign-off's.
-- The tree stage balances the slices' clock branch against the slice's insertion from
-  the slice's own report, which counts the clock port's driving cell (283.0 ps against
-  261.7 ps from the pin on, at SS). The top's last repair stage delays the branch
-  again on routed wires.
+Known weaknesses, not yet mended:
 - The project's IR check reads the top's grid at about 1.9 times sign-off's drop on the
-  same layout. Its feed points and sign-off's differ, and the cause is not traced.
+  same layout (patch-top-1). Its feed points and sign-off's differ, and the cause is
+  not traced.
+
+Mended in the flow since patch-top-1 (flow 1dc91dc), and not yet judged on a routed
+run:
+- The tree stage chose the nets for far-register buffers by driver name (`clkbuf_*`
+  and `wire*`), which also matched repair's buffers on data nets: 48 of route-top-3's
+  56 far buffers stood on data and scan nets. It now takes the timer's clock nets, and
+  the top's tree stage gave 12 such buffers (top-dev-1).
+- The channels between slices carry no rows. The top now plans the nets that cross
+  the slice column before global routing (specification, Floorplan, Top).
+- The routed repair and local repair stages extracted without the cuts' resistance.
+  Every stage after detailed routing and the final report now extracts with it.
+- The tree stage balanced the slices' clock branch against the slice's own report,
+  which counts the clock port's driving cell (283.0 ps against 261.7 ps from the pin
+  on, at SS), and the top's last repair stage delayed the branch again on routed
+  wires. The tree stage now reads the abstract's insertion from the pins, the grid
+  stage draws the M8 and M9 straps 2.0 um wide, and the last repair stage is gone.
 
 ## RTL freeze
 
@@ -88,7 +91,6 @@ synthesized with the slices as black boxes. It takes about 20 minutes.
 |---|---|
 | `make slice-place`, `make top-place` | the flow through placement |
 | `make slice-final`, `make top-final` | the flow to GDS |
-| `make top-patch` | the top's last repair stage, on the local repair's database |
 | `make views` | the hand-off views of both levels |
 | `make signoff` | every level to GDS, the sign-off command at both levels, and the project's checks |
 | `make checks` | the project's own checks (reset X-state, SLVT share, scan shift, flat timing, per-instance IR) |
