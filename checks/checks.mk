@@ -11,8 +11,8 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks checks-fault check-xstate check-xstate-fault check-slvt check-slvt-fault check-scan check-scan-fault \
   check-flat-timing check-flat-timing-fault check-flat-timing-placed placed-views check-ir-instances check-ir-instances-fault
-checks: check-xstate check-slvt check-scan check-flat-timing check-ir-instances check-floorplan-final
-checks-fault: check-xstate-fault check-slvt-fault check-scan-fault check-flat-timing-fault check-ir-instances-fault check-floorplan-top-fault
+checks: check-xstate check-slvt check-scan check-flat-timing check-ir-instances check-floorplan-final check-netlist-latency
+checks-fault: check-xstate-fault check-slvt-fault check-scan-fault check-flat-timing-fault check-ir-instances-fault check-floorplan-top-fault check-netlist-latency-fault
 
 # four-state simulation of the top from reset
 check-xstate:
@@ -114,13 +114,37 @@ IR_SLICE_DATABASE ?= $(BUILD)/stq_slice/$(IR_STAGE).odb
 IR_BUMPS ?= $(BUILD)/stq_top/bumps.tsv
 IR_TOP_POWER ?= $(BUILD)/signoff/stq_top/power/instances.tsv
 IR_SLICE_POWER ?= $(BUILD)/signoff/stq_slice/power/instances.tsv
-IR_INSTANCES = env KIT=$(CHECK_KIT) LIBS="$(LVT_TT_LIBS) $(SLVT_TT_LIBS) $(CHECK_SRAM_LIBS) $(BUILD)/stq_slice/stq_slice_tt.lib" \
-  $(PYTHON) checks/ir_instances.py --top-database $(IR_TOP_DATABASE) --slice-database $(IR_SLICE_DATABASE) \
-  --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) --top-sdc constraints/stq_top_func.sdc \
-  --slice-sdc constraints/stq_slice_func.sdc --scale 1.25 --supply 0.7 --limit-pct 3.0 \
-  --bump-size $(TOP_STRAP_WIDTH) --pad-width $(TOP_PAD_WIDTH)
+IR_SLICE_SOURCES ?= signoff/stq_slice.sources.toml
+# feed square at each crossing, as wide as the slice's M6 supply pins
+IR_SLICE_FEED_SIZE := 0.288
+IR_INSTANCES = env KIT=$(CHECK_KIT) $(PYTHON) checks/ir_instances.py --top-database $(IR_TOP_DATABASE) \
+  --slice-database $(IR_SLICE_DATABASE) --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) \
+  --scale 1.25 --supply 0.7 --limit-pct 3.0 --bump-size $(TOP_STRAP_WIDTH) --pad-width $(TOP_PAD_WIDTH) \
+  --slice-sources $(IR_SLICE_SOURCES) --slice-feed-size $(IR_SLICE_FEED_SIZE)
 check-ir-instances:
 	@$(IR_INSTANCES) --bumps $(IR_BUMPS) --out $(CHECKS)/ir_instances
+
+.PHONY: ir-maps check-ir-strap check-ir-strap-fault
+
+# maps of the last check-ir-instances run, with each region's worst drop against the limit
+IR_RUN ?= ir_instances
+IR_MAPS ?= $(CHECKS)/ir_maps
+ir-maps:
+	@$(PYTHON) checks/ir_map.py --results $(CHECKS)/ir_instances --out $(IR_MAPS) --run $(IR_RUN)
+
+# The model must read a known strap's drop: inverters on an M1 rail pair fed at both ends.
+IR_STRAP = env KIT=$(CHECK_KIT) $(PYTHON) tests/cases/ir/strap.py
+check-ir-strap:
+	@$(IR_STRAP) --feed both --out $(CHECKS)/ir_strap
+
+# The strap test must fail when the rails are fed at their west end only.
+check-ir-strap-fault:
+	@status=0; $(IR_STRAP) --feed west --expect both --out $(CHECKS)/ir_strap_fault > $(CHECKS)/ir_strap_fault.log \
+	  || status=$$?; cat $(CHECKS)/ir_strap_fault.log; \
+	if [ $$status -eq 0 ]; then echo "check_ir_strap: the rails fed at one end were NOT caught"; exit 1; \
+	elif grep -q "strap: VDD: .* differs" $(CHECKS)/ir_strap_fault.log; \
+	then echo "check_ir_strap: the rails fed at one end were caught"; \
+	else echo "check_ir_strap: the test failed, but not on the drop"; exit 1; fi
 
 # The check must fail when VDD is fed from one bump only.
 check-ir-instances-fault:
@@ -132,3 +156,6 @@ check-ir-instances-fault:
 	elif grep -q "top VDD: .* over" $(CHECKS)/ir_fault/check.log; \
 	then echo "check_ir_instances: the single VDD bump was caught"; \
 	else echo "check_ir_instances: the check failed, but not on the VDD drop"; exit 1; fi
+
+# latency on the final netlists
+include checks/latency.mk
