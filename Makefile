@@ -122,12 +122,10 @@ ci-flow:
 	@$(call synth_env,stq_top) BUILD_DIR=build/ci/stq_top yosys -q -l build/ci/stq_top/logs/synth.log -c flow/synth.tcl
 	@signoff run signoff/stq_top.toml --early build/ci/stq_top/synth.v --out build/ci/top_early -j 4
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
-.PHONY: views signoff
-views: slice-abstract top-final
-
-# every level from a clean checkout to GDS, then the sign-off command and the project's checks
+# every level from a clean checkout to GDS and its hand-off views, then the sign-off
+# command at both levels, with the figures recorded, and the project's checks
+.PHONY: signoff
 signoff: views sources
-	signoff run signoff/stq_slice.toml
-	signoff run signoff/stq_top.toml
+	signoff run signoff/stq_slice.toml --record
+	signoff run signoff/stq_top.toml --record
 	$(MAKE) --no-print-directory checks

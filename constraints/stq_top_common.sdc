@@ -15,8 +15,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
+
+# Leave the clock ports undriven when the level's timing views are written.
+# write_timing_model would otherwise add the driver's delay to every arc.
+if {![info exists ::stq_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]
+}
 
 # port budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl

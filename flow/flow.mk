@@ -253,3 +253,6 @@ $(foreach stage,$(LEVEL_STAGES),$(eval top-$(stage): $(BUILD)/stq_top/$(subst -,
 slice-final: $(BUILD)/stq_slice/final.odb $(BUILD)/stq_slice/final.gds
 slice-abstract: $(BUILD)/stq_slice/stq_slice.lef
 top-final: $(BUILD)/stq_top/final.odb $(BUILD)/stq_top/final.gds
+
+# hand-off views of both levels
+include flow/views.mk
