@@ -18,8 +18,13 @@ Causes
   wide, and the deck allows 2.0 um at the 1.0 um spacing that long straps need. The
   feed points were one 1.6 um square on each own-rail strap at the bump's centre,
   although the 16 um pad joins each such strap along 16 um.
-- Slew. The flow's extraction gave the cuts no resistance. Sign-off's does, and it
-  found five pins over the limit that the flow had met. The worst was a scan net from
+- Slew. Sign-off found five pins over the limit that the flow had met. This record
+  first put that down to the flow's extraction giving the cuts no resistance. That is
+  wrong: the kit's RC script already stores the cut resistance, and views-1 found the
+  local repair's SPEF identical to the one this stage extracts with ``flow/cuts.tcl``.
+  The local repair stage timed its result in its routing session and found no slew
+  violation, and this stage's fresh session on the same SPEF found the five pins. Why
+  the two sessions differ is not traced. The worst was a scan net from
   the east strip to the west strip that runs 150 um of M2 along the channel under
   ``u_slice1``. The incremental global router keeps the lowest layer of its first
   pass, so routing that net again from M4 left it on M2.

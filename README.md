@@ -56,8 +56,14 @@ run:
   the top's tree stage gave 12 such buffers (top-dev-1).
 - The channels between slices carry no rows. The top now plans the nets that cross
   the slice column before global routing (specification, Floorplan, Top).
-- The routed repair and local repair stages extracted without the cuts' resistance.
-  Every stage after detailed routing and the final report now extracts with it.
+- Every stage after detailed routing and the final report now sets the cut layers'
+  resistance from the kit's RC table before extracting. This changes no figure: the
+  kit's RC script already stores the same values, and views-1 found the local repair's
+  SPEF and the last repair stage's SPEF identical. The cause that `runs/patch-top.rst`
+  gave for the local repair's missed slew pins (cuts extracted as shorts) is therefore
+  wrong. The local repair stage reported 0 slew violations in its routing session, and
+  a fresh session on the same SPEF found 5. Stages judge a routed database in a fresh
+  session, but the cause of that difference is not traced.
 - The tree stage balanced the slices' clock branch against the slice's own report,
   which counts the clock port's driving cell (283.0 ps against 261.7 ps from the pin
   on, at SS), and the top's last repair stage delayed the branch again on routed
