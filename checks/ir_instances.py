@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 TIME_LIMIT = 1800
 UNITS = {"w": 1.0, "mw": 1e-3, "uw": 1e-6, "nw": 1e-9}
@@ -15,19 +16,25 @@ parser.add_argument("--slice-database", required=True)
 parser.add_argument("--bumps", required=True)
 parser.add_argument("--top-power", required=True)
 parser.add_argument("--slice-power", required=True)
-parser.add_argument("--top-sdc", required=True)
-parser.add_argument("--slice-sdc", required=True)
 parser.add_argument("--scale", type=float, default=1.25)
 parser.add_argument("--supply", type=float, default=0.7)
 parser.add_argument("--limit-pct", type=float, default=3.0)
 parser.add_argument("--bump-size", type=float, required=True)
 parser.add_argument("--pad-width", type=float, required=True)
+parser.add_argument("--slice-sources", required=True,
+                    help="[power.sources] table of the top's M7 crossings with the slice's M6 supply pins")
+parser.add_argument("--slice-feed-size", type=float, required=True)
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--out", default="build/checks/ir_instances")
 arguments = parser.parse_args()
 
 limit_mv = arguments.supply * arguments.limit_pct * 10
 failures = []
+
+# drop the last run's summary, so that a run that stops early leaves none
+os.makedirs(arguments.out, exist_ok=True)
+if os.path.exists(os.path.join(arguments.out, "summary.tsv")):
+    os.remove(os.path.join(arguments.out, "summary.tsv"))
 
 
 def finish():
@@ -70,14 +77,12 @@ def read_power(path):
 
 
 # read the inputs
-libraries = os.environ.get("LIBS", "").split()
+kit_rc = os.path.join(os.environ.get("KIT", ""), "setRC.tcl")
 inputs = [arguments.top_database, arguments.slice_database, arguments.bumps, arguments.top_power,
-          arguments.slice_power, arguments.top_sdc, arguments.slice_sdc] + libraries
+          arguments.slice_power, arguments.slice_sources, kit_rc]
 for path in inputs:
     if not os.path.isfile(path):
         failures.append(f"missing input {path}")
-if not libraries:
-    failures.append("no Liberty files given (LIBS)")
 if failures:
     finish()
 try:
@@ -109,19 +114,65 @@ if slice_total <= 0:
     finish()
 
 
+# Spread each bump's feed points along its M9 strap under the pad, as the straps on M9
+# run north to south.
+top_feeds = {"VDD": [], "VSS": []}
+steps = int(arguments.pad_width / arguments.bump_size)
+with open(arguments.bumps) as handle:
+    rows = list(csv.reader(handle, delimiter="\t"))
+if not rows or rows[0] != ["net", "layer", "x_um", "y_um"]:
+    failures.append(f"unexpected header in {arguments.bumps}: {rows[0] if rows else 'none'}")
+    finish()
+for number, row in enumerate(rows[1:], start=2):
+    try:
+        net, layer, x, y = row[0], row[1], float(row[2]), float(row[3])
+    except (IndexError, ValueError):
+        failures.append(f"{arguments.bumps} line {number} could not be read: {row}")
+        finish()
+    if net not in top_feeds or layer != "M9":
+        failures.append(f"{arguments.bumps} line {number} names {net} on {layer}, not VDD or VSS on M9")
+        finish()
+    for step in range(steps):
+        top_feeds[net].append((x, y + (step - (steps - 1) / 2.0) * arguments.bump_size))
+
+# Feed the slice where the top's M7 straps cross its M6 supply pins, as it is fed in the
+# top, rather than along the whole length of those pins.
+try:
+    with open(arguments.slice_sources, "rb") as handle:
+        table = tomllib.load(handle)["power"]["sources"]
+    slice_feeds = {net: [(float(x), float(y)) for layer, x, y in table[net]] for net in ("VDD", "VSS")}
+except (KeyError, TypeError, ValueError, tomllib.TOMLDecodeError) as error:
+    failures.append(f"{arguments.slice_sources} gives no VDD and VSS crossings: {error}")
+    finish()
+for level, feeds in (("stq_top", top_feeds), ("stq_slice", slice_feeds)):
+    for net, points in feeds.items():
+        if not points:
+            failures.append(f"{level}: no feed point for {net}")
+if failures:
+    finish()
+
+
 def write_list(path, values):
     with open(path, "w") as handle:
         for name, watts in sorted(values.items()):
             handle.write(f"{name}\t{watts * arguments.scale:.9g}\n")
 
 
-def run_level(level, database, sdc, power, bumps, block_master):
+def write_feeds(out, feeds, size):
+    for net, points in feeds.items():
+        volts = arguments.supply if net == "VDD" else 0.0
+        with open(os.path.join(out, f"{net}.sources.csv"), "w") as handle:
+            for x, y in points:
+                handle.write(f"{x:.3f},{y:.3f},{size:g},{volts:g}\n")
+
+
+def run_level(level, database, power, feeds, feed_size, block_master):
     out = os.path.join(arguments.out, level)
     os.makedirs(out, exist_ok=True)
     power_file = os.path.join(out, "power.tsv")
     write_list(power_file, power)
-    environment = dict(os.environ, LEVEL=level, DATABASE=database, SDC=sdc, LIBS=" ".join(libraries),
-                       POWER_FILE=power_file, BUMPS=bumps, BUMP_SIZE=str(arguments.bump_size), PAD_WIDTH=str(arguments.pad_width),
+    write_feeds(out, feeds, feed_size)
+    environment = dict(os.environ, LEVEL=level, DATABASE=database, POWER_FILE=power_file, FEED_DIR=out,
                        SUPPLY=str(arguments.supply), BLOCK_MASTER=block_master, OUT_DIR=out)
     log_path = os.path.join(out, "ir.log")
     print(f"ir_instances: {level}: analyze_power_grid on {database}", flush=True)
@@ -173,8 +224,8 @@ for index in range(4):
     top_list[name] = blocks_power[name]
 
 # analyze both levels
-top = run_level("stq_top", arguments.top_database, arguments.top_sdc, top_list, arguments.bumps, "stq_slice")
-inner = run_level("stq_slice", arguments.slice_database, arguments.slice_sdc, slice_power, "", "")
+top = run_level("stq_top", arguments.top_database, top_list, top_feeds, arguments.bump_size, "stq_slice")
+inner = run_level("stq_slice", arguments.slice_database, slice_power, slice_feeds, arguments.slice_feed_size, "")
 if top is None or inner is None:
     finish()
 top_voltages, blocks = top
@@ -210,9 +261,12 @@ for net in ("VDD", "VSS"):
 print(f"ir_instances: power scaled by {arguments.scale}, limit {arguments.limit_pct}% of {arguments.supply} V "
       f"= {limit_mv:.1f} mV per rail")
 print("ir_instances: region    rail  top grid (mV)  slice grid (mV)  total (mV)")
-for region, net, outer, share, total in rows:
-    verdict = "pass" if total <= limit_mv else "FAIL"
-    print(f"ir_instances: {region:<9} {net:<5} {outer:>13.2f} {share:>16.2f} {total:>11.2f}  {verdict}")
-    if total > limit_mv:
-        failures.append(f"{region} {net}: {total:.2f} mV over {limit_mv:.1f} mV")
+with open(os.path.join(arguments.out, "summary.tsv"), "w") as summary:
+    summary.write("region\trail\ttop_grid_mv\tslice_grid_mv\ttotal_mv\tlimit_mv\tverdict\n")
+    for region, net, outer, share, total in rows:
+        verdict = "pass" if total <= limit_mv else "FAIL"
+        print(f"ir_instances: {region:<9} {net:<5} {outer:>13.2f} {share:>16.2f} {total:>11.2f}  {verdict}")
+        summary.write(f"{region}\t{net}\t{outer:.3f}\t{share:.3f}\t{total:.3f}\t{limit_mv:.1f}\t{verdict}\n")
+        if total > limit_mv:
+            failures.append(f"{region} {net}: {total:.2f} mV over {limit_mv:.1f} mV")
 finish()
