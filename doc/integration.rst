@@ -129,12 +129,104 @@ Every chain holds at most 600 flops of one domain, and is stitched in placement 
 Hand-off views
 --------------
 
-Each level, ``stq_slice`` and ``stq_top``, is delivered as GDS, LEF, Liberty for the SS
-and FF corners (written one corner at a time), a netlist, SPEF and SDC for the
-``func`` and ``scan`` modes. The chip uses the views of ``stq_top``. The slice views are
-used inside the top and are delivered so that you can repeat flat timing. The SDC
-gives both clocks, the port budgets of the interface document and the crossings
-between the two domains.
+Each level, ``stq_slice`` and ``stq_top``, is handed off as GDS, a LEF abstract, Liberty
+at SS, TT and FF, two netlists, SPEF and the SDC of the ``func`` and ``scan`` modes. The
+views are written from the level's final database into ``build/views/stq_slice`` and
+``build/views/stq_top``. The chip uses the views of ``stq_top``. The slice views are the
+ones that the top was built with, and you need them to repeat flat timing.
+
+In the table, ``LEVEL`` stands for ``stq_slice`` or ``stq_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - File
+     - Made by
+     - Leaves out
+   * - ``LEVEL.gds``
+     - A copy of the level's final GDS. The top's holds the four slices merged.
+     - The kit's SRAMs (``fakeram_256x128``, ``fakeregfile_128x64`` and
+       ``fakeregfile_64x64``) have no layout in the kit, and stay empty cells.
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the
+       signal pins, the supply pins ``VDD`` and ``VSS``, and obstructions that block
+       every layer the level uses. The slice's is the abstract that the top was built
+       with.
+     - The layout inside the outline, for which the obstructions stand.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``write_timing_model``, one corner to an OpenROAD session, in the ``func`` mode
+       on the level's SPEF. The clocks propagate through the routed tree, so every
+       arc counts the clock insertion from the level's clock pins, and no driving
+       cell is set on the clock ports (the shared constraints leave them undriven
+       when ``::stq_timing_view`` is set). The top reads the slice's Liberty views for
+       its four slice instances. The slice's views are those of the abstract stage.
+     - The ``scan`` mode has no Liberty view. The kit's SRAM timing is typical only,
+       so every corner reads the same SRAM Liberty, derated by 10% in the SDC, and
+       arcs through an SRAM are estimates at SS and FF. ``VDD`` and ``VSS`` appear
+       as plain input pins of no capacitance, without ``pg_pin`` groups, as
+       ``write_timing_model`` writes them.
+   * - ``LEVEL.v``
+     - A copy of the final netlist.
+     - Supply pins, fillers and tap cells.
+   * - ``LEVEL_pg.v``
+     - ``write_verilog -include_pwr_gnd`` on the final database, with ``VDD`` and
+       ``VSS`` on every cell, SRAM and slice instance.
+     - Fillers and tap cells.
+   * - ``LEVEL.spef``
+     - Extraction of the final database with the kit's via resistance on every cut
+       layer, as sign-off extracts.
+     - The kit has one extraction rule file, so there is one extraction corner, and
+       this SPEF serves SS, TT and FF alike. The top's SPEF holds the top's nets,
+       and the nets inside each slice are in the slice's SPEF.
+   * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``, ``LEVEL_common.sdc``
+     - Copies of the constraints that the level's sign-off configuration names for
+       each mode, and of the shared file that both source.
+     - The mode files source the shared file by its path in the repository, and the
+       shared file sources the sign-off command's SDC procedures, which place the port
+       budgets at the mean clock arrival. Those procedures are not among the views.
+
+Writing the views
+~~~~~~~~~~~~~~~~~
+
+Write the views with::
+
+    make views
+
+The target first brings the slice's abstract and the top's final database up to
+date, and writes the views to ``VIEWS_DIR`` (``build/views`` by default). Each view
+is written again only when the content of its inputs changes. The target stops with
+an error when a view is missing or empty. It then reads the Liberty views back with
+OpenSTA and the abstracts with OpenROAD, and stops on a parse error, on a view without
+the level's cell or pins, and on an abstract without signal pins, supply pins or
+obstructions.
+
+``make views-fault`` feeds these checks an empty netlist, a missing SPEF, a Liberty
+view cut short and an abstract cut short, and fails unless each one is caught.
+
+Run views-1 (slice of route-3, top of patch-top-1) wrote all 22 views, each was read
+back without a warning, and the fault target caught all four bad inputs. Each level's
+SPEF matched its final stage's SPEF past the header.
+
+Pin order
+~~~~~~~~~
+
+The pin order of both edges of the slice and of the top, with layers and positions on
+the final outline, is in the pin tables (``doc/pins.rst``), which ``make pin-table``
+writes from the pin order files and the final DEFs. The same target fails when a DEF's
+order differs from its pin order file.
+
+Latency on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-netlist-latency`` runs the bench's ``latency`` test on the top's final
+netlist with the slice's final netlist in all four slice places, so the simulation
+holds no RTL of the design. It is zero-delay and not back-annotated: cells take their
+function from the kit's Liberty, the clock gates a latch model of the kit's ICG, and
+the SRAMs the project's models. It passes on one ``FIGURE latency_cycles`` line of at
+most 12 and ``BENCH PASS``. Run latency-netlist-1 (slice of route-3, top of
+patch-top-1) printed 11 cycles. Its fault target ties the D pin of one descriptor
+flop in a copy of the slice netlist, and the bench's failure was caught.
 
 Placement
 ---------
@@ -157,3 +249,43 @@ the M9 straps of each bump's own rail under its 16 um pad.
 The block's IR budget is 3% of 0.7 V per rail at 1.25 times its peak workload power,
 measured from the bumps to the cells. Drops in the package and the bumps themselves
 are outside this budget and belong to the chip.
+
+IR per instance
+~~~~~~~~~~~~~~~
+
+``make check-ir-instances`` gives the static drop of each slice copy and of the top's
+own grid at 1.25 times the peak workload power, against 21.0 mV per rail, and
+``make ir-maps`` draws one picture per rail for the top and for each copy. The model,
+the hand-checked strap case and the figures of run ir-trace-1 (slice of route-3, top
+of patch-top-1) are in ``runs/ir-trace-1.rst``, with the maps beside it.
+
+.. list-table:: Worst static drop at 1.25 times the peak power, run ir-trace-1 (mV)
+   :header-rows: 1
+
+   * - Region
+     - VDD
+     - VSS
+     - Limit
+   * - ``u_slice0``
+     - 8.90
+     - 9.68
+     - 21.0
+   * - ``u_slice1``
+     - 8.93
+     - 9.72
+     - 21.0
+   * - ``u_slice2``
+     - 9.05
+     - 9.46
+     - 21.0
+   * - ``u_slice3``
+     - 9.27
+     - 10.03
+     - 21.0
+   * - top's own grid
+     - 13.29
+     - 13.95
+     - 21.0
+
+The top's worst point on both rails is at the completion engine's SRAM in the south of
+the west strip.
