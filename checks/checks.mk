@@ -11,8 +11,8 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks checks-fault check-xstate check-xstate-fault check-slvt check-slvt-fault check-scan check-scan-fault \
   check-flat-timing check-flat-timing-fault check-flat-timing-placed placed-views check-ir-instances check-ir-instances-fault
-checks: check-xstate check-slvt check-scan check-flat-timing check-ir-instances check-floorplan-final check-netlist-latency check-ir-strap
-checks-fault: check-xstate-fault check-slvt-fault check-scan-fault check-flat-timing-fault check-ir-instances-fault check-floorplan-top-fault check-netlist-latency-fault check-ir-strap-fault
+checks: check-xstate check-slvt check-scan check-flat-timing check-ir-instances check-floorplan-final check-netlist-latency check-ir-strap check-power-instances
+checks-fault: check-xstate-fault check-slvt-fault check-scan-fault check-flat-timing-fault check-ir-instances-fault check-floorplan-top-fault check-netlist-latency-fault check-ir-strap-fault check-power-instances-fault
 
 # four-state simulation of the top from reset
 check-xstate:
@@ -159,3 +159,6 @@ check-ir-instances-fault:
 
 # latency on the final netlists
 include checks/latency.mk
+
+# power per instance at the peak workload
+include checks/power.mk

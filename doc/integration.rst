@@ -289,3 +289,38 @@ of patch-top-1) are in ``runs/ir-trace-1.rst``, with the maps beside it.
 
 The top's worst point on both rails is at the completion engine's SRAM in the south of
 the west strip.
+
+Power per instance
+~~~~~~~~~~~~~~~~~~
+
+``make check-power-instances`` simulates the bench's ``workload`` run on both final
+netlists together and reports each slice copy, the top's own cells and each SRAM at the
+typical corner. Run power-1 (slice of route-3, top of patch-top-1) is recorded in
+``runs/power-1.rst``.
+
+.. list-table:: Power at the peak workload, run power-1 (mW)
+   :header-rows: 1
+
+   * - Part
+     - 1.0 times
+     - 1.25 times
+   * - ``u_slice0`` to ``u_slice3``, each
+     - 15.45 to 15.74
+     - 19.31 to 19.67
+   * - top's own standard cells
+     - 16.97
+     - 21.21
+   * - skid FIFO SRAMs, each (1.2 mW in the memories table)
+     - 0.13
+     - 0.16
+   * - completion buffer SRAM (1.8 mW in the memories table)
+     - 4.97
+     - 6.21
+   * - whole block
+     - 84.74
+     - 105.93
+
+Each SRAM carries at least its power from the memories table in the IR runs. Where the
+kit's model draws less at the peak (the pool SRAMs at 1.34 mW and the skid FIFO SRAMs,
+which the workload bypasses), the sign-off configurations add the difference to each
+instance.

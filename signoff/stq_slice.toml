@@ -112,6 +112,11 @@ reason = "bits 54 to 51 of a doorbell FIFO entry are reserved and always zero"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# Each SRAM carries at least the specification's power in the IR run. The pool SRAM's
+# own model draws 1.34 mW at the peak workload (run power-1) against 2.5 mW, so each
+# pool instance is topped up by 1.2 mW. The counter SRAMs draw 2.74 mW against 1.8 mW
+# and need nothing.
+macro_mw.fakeram_256x128 = 1.2
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -91,6 +91,11 @@ reason = "the read answer is held in core-domain flops before the acknowledge ri
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# Each SRAM carries at least the specification's power in the IR run. A skid FIFO SRAM's
+# own model draws 0.129 mW at the peak workload (run power-1), since the FIFOs are
+# bypassed there, against 1.2 mW, so each is topped up by 1.1 mW. The completion buffer
+# draws 4.97 mW against 1.8 mW and needs nothing.
+macro_mw.fakeregfile_64x64 = 1.1
 
 [[inserted]]
 hold = { scan_en = 0 }
