@@ -120,7 +120,8 @@ IR_SLICE_FEED_SIZE := 0.288
 IR_INSTANCES = env KIT=$(CHECK_KIT) $(PYTHON) checks/ir_instances.py --top-database $(IR_TOP_DATABASE) \
   --slice-database $(IR_SLICE_DATABASE) --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) \
   --scale 1.25 --supply 0.7 --limit-pct 3.0 --bump-size $(TOP_STRAP_WIDTH) --pad-width $(TOP_PAD_WIDTH) \
-  --slice-sources $(IR_SLICE_SOURCES) --slice-feed-size $(IR_SLICE_FEED_SIZE)
+  --slice-sources $(IR_SLICE_SOURCES) --slice-feed-size $(IR_SLICE_FEED_SIZE) \
+  --top-config signoff/stq_top.toml --slice-config signoff/stq_slice.toml
 check-ir-instances:
 	@$(IR_INSTANCES) --bumps $(IR_BUMPS) --out $(CHECKS)/ir_instances
 

@@ -21,6 +21,8 @@ parser.add_argument("--supply", type=float, default=0.7)
 parser.add_argument("--limit-pct", type=float, default=3.0)
 parser.add_argument("--bump-size", type=float, required=True)
 parser.add_argument("--pad-width", type=float, required=True)
+parser.add_argument("--top-config", required=True, help="the top's sign-off configuration, for [power] macro_mw")
+parser.add_argument("--slice-config", required=True, help="the slice's sign-off configuration, for [power] macro_mw")
 parser.add_argument("--slice-sources", required=True,
                     help="[power.sources] table of the top's M7 crossings with the slice's M6 supply pins")
 parser.add_argument("--slice-feed-size", type=float, required=True)
@@ -90,6 +92,39 @@ try:
     slice_power = read_power(arguments.slice_power)
 except ValueError as error:
     failures.append(str(error))
+    finish()
+
+
+# Add the sign-off configuration's macro_mw to each instance of that macro, since the
+# power list holds only the macro model's own power and every SRAM must carry at least
+# the specification's figure
+def add_macro_power(values, list_path, config_path):
+    try:
+        with open(config_path, "rb") as handle:
+            extra = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        failures.append(f"{config_path} could not be read: {error}")
+        return
+    with open(list_path) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))
+    header = [cell.strip().lower() for cell in rows[0]]
+    if "instance" not in header or "cell" not in header:
+        failures.append(f"{list_path} has no instance and cell columns for macro_mw")
+        return
+    masters = {row[header.index("instance")]: row[header.index("cell")] for row in rows[1:] if row}
+    for master, milliwatts in extra.items():
+        names = [name for name, cell in masters.items() if cell == master and name in values]
+        if not names:
+            failures.append(f"{config_path} gives macro_mw to {master}, which has no instance in {list_path}")
+            continue
+        for name in names:
+            values[name] += milliwatts * 1e-3
+        print(f"ir_instances: {len(names)} x {master} given {milliwatts} mW more from {config_path}")
+
+
+add_macro_power(top_power, arguments.top_power, arguments.top_config)
+add_macro_power(slice_power, arguments.slice_power, arguments.slice_config)
+if failures:
     finish()
 
 # split the top's list into its own instances and the slice copies
