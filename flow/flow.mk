@@ -91,7 +91,7 @@ stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 T
 # nets into several slices, a strong driver for the far side of each crossing net, and
 # no M2 or M3 in the channels
 stq_top_PLAN := flow/stq_top_plan.tcl
-stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_STRIP_REACH=4.0 \
+stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_CHANNEL_MARGIN=1.7 PLAN_STRIP_REACH=4.0 \
   PLAN_SLICE_BUFFER=BUFx6f_ASAP7_75t_L PLAN_CHANNEL_BUFFER=BUFx12f_ASAP7_75t_L
 # The bumps' pads are 16 um wide, as in the top's grid script, which draws the M8 and M9
 # straps 2.0 um wide

@@ -46,9 +46,14 @@ proc channel_boxes {} {
     lappend edges {*}$span
   }
   lappend edges [$die yMax]
+  # Take in the slices' unblocked edges too, where the abstract leaves every layer open
+  # for 1.1 to 1.6 um and the router ran a crossing on M2 beside the channel
+  set margin [expr {round($::env(PLAN_CHANNEL_MARGIN) * $units)}]
   set boxes {}
   foreach {y1 y2} $edges {
     if {$y2 > $y1} {
+      set y1 [expr {max($y1 - $margin, [$die yMin])}]
+      set y2 [expr {min($y2 + $margin, [$die yMax])}]
       lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($units)}}]
     }
   }
