@@ -91,8 +91,9 @@ stq_top_ROUTE := LAYER_ADJUSTMENT=0.25 GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 T
 # nets into several slices, a strong driver for the far side of each crossing net, and
 # no M2 or M3 in the channels
 stq_top_PLAN := flow/stq_top_plan.tcl
-stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_CHANNEL_MARGIN=1.7 PLAN_STRIP_REACH=4.0 \
-  PLAN_SLICE_BUFFER=BUFx6f_ASAP7_75t_L PLAN_CHANNEL_BUFFER=BUFx12f_ASAP7_75t_L
+stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_CHANNEL_MARGIN=2.5 PLAN_STRIP_REACH=4.0 \
+  PLAN_SLICE_BUFFER=BUFx6f_ASAP7_75t_L PLAN_CHANNEL_BUFFER=BUFx12f_ASAP7_75t_L PLAN_FAR_BUFFER=BUFx6f_ASAP7_75t_L \
+  PLAN_TRUNK_INVERTER=INVx8_ASAP7_75t_L PLAN_TRUNK_BUFFER=BUFx12f_ASAP7_75t_L
 # The bumps' pads are 16 um wide, as in the top's grid script, which draws the M8 and M9
 # straps 2.0 um wide
 TOP_PAD_WIDTH := 16.0
@@ -119,7 +120,7 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
 define openroad_stage
 $$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl flow/repair.tcl flow/cuts.tcl \
-	  $$($(1)_PLAN) $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
+	  $$(if $$(filter global_route eco touchup,$(2)),$$($(1)_PLAN)) $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"

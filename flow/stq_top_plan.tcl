@@ -107,6 +107,7 @@ proc plan_slice_drivers {clock_nets} {
   }
   set nets 0
   set buffers 0
+  set sized 0
   dict for {name members} $groups {
     set slices [lsort -unique [lmap member $members {[lindex $member 0] getName}]]
     set db_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0 1]]]
@@ -137,13 +138,30 @@ proc plan_slice_drivers {clock_nets} {
         -location [list $x $y] -buffer_name plan_slice -net_name plan_slice
       incr buffers
     }
+
+    # Size up a weak inverter or buffer that drives the trunk along the strip, which
+    # repair does not do (an INVx3 drove a post_data bit to the four slices)
+    set driver [$db_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x(\d+)} $master -> kind strength] && $strength < 8} {
+        set stronger [expr {$kind eq "INV" ? $::env(PLAN_TRUNK_INVERTER) : $::env(PLAN_TRUNK_BUFFER)}]
+        replace_cell [$inst getName] $stronger
+        incr sized
+      }
+    }
   }
-  puts "plan: $nets nets into several slices given $buffers drivers, one beside each slice"
+  puts "plan: $nets nets into several slices given $buffers drivers, one beside each slice, and $sized trunk drivers sized up"
 }
 
-# List the nets with pins on both sides of the slice column, and give each net's far side
-# a strong buffer beside its driver. A slice pin counts on the side of the column that it
-# faces. Clock nets are listed but left to the tree.
+# List the nets with pins on both sides of the slice column. Each data net crosses in the
+# channel nearest to its driver and its far loads, between two buffers at the channel's
+# mouths: a strong one in the driver's strip and a small one in the far strip that
+# drives the far loads. A crossing driven from its own place detoured up to 90 um in a
+# strip to reach a channel, and a BUFx12f beside the driver left 0.413 ns of slew at
+# the far side (top-dev-2). A slice pin counts on the side of the column that it faces.
+# Clock nets are listed but left to the tree.
 proc plan_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -156,7 +174,10 @@ proc plan_crossing_nets {clock_nets} {
     lappend west_edges [[$inst getBBox] xMin]
     lappend east_edges [[$inst getBBox] xMax]
   }
-  set middle [expr {([tcl::mathfunc::min {*}$west_edges] + [tcl::mathfunc::max {*}$east_edges]) / 2.0 / $units}]
+  set column_west [expr {[tcl::mathfunc::min {*}$west_edges] / double($units)}]
+  set column_east [expr {[tcl::mathfunc::max {*}$east_edges] / double($units)}]
+  set middle [expr {($column_west + $column_east) / 2.0}]
+  set mouths [lmap box [channel_boxes] {expr {([lindex $box 1] + [lindex $box 3]) / 2.0}}]
   set report [open $::env(BUILD_DIR)/reports/channel_nets.rpt w]
   puts $report "# Nets with pins on both sides of the slice column, before global routing"
   puts $report "# name kind driver pins_west pins_east span_um"
@@ -215,13 +236,22 @@ proc plan_crossing_nets {clock_nets} {
     if {$kind eq "clock" || "" in $far_iterms || [plan_driver_is_tie $net]} {
       continue
     }
+    set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1 1}]] / [llength $far]}]
+    set driver_y [lindex $driver_point 1]
+    set mouth [lindex [lsort -real -index 1 [lmap y $mouths {list $y [expr {abs($y - $driver_y) + abs($y - $far_y)}]}]] 0 0]
+    set near_x [expr {$driver_west ? $column_west - $::env(PLAN_STRIP_REACH) : $column_east + $::env(PLAN_STRIP_REACH)}]
+    set far_x [expr {$driver_west ? $column_east + $::env(PLAN_STRIP_REACH) : $column_west - $::env(PLAN_STRIP_REACH)}]
     set pins [lmap iterm $far_iterms {plan_sta_pin $iterm}]
-    insert_buffer -buffer_cell $::env(PLAN_CHANNEL_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location $driver_point -buffer_name plan_channel -net_name plan_channel
+    insert_buffer -buffer_cell $::env(PLAN_FAR_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $far_x $mouth] -buffer_name plan_far -net_name plan_far
+    set far_buffer [[[[lindex $far_iterms 0] getNet] getFirstOutput] getInst]
+    set input [get_pins [$far_buffer getName]/A]
+    insert_buffer -buffer_cell $::env(PLAN_CHANNEL_BUFFER) -net [get_nets -of_objects $input] -load_pins [list $input] \
+      -location [list $near_x $mouth] -buffer_name plan_channel -net_name plan_channel
     incr buffered
   }
   close $report
-  puts "plan: $crossing nets cross the slice column, $buffered given a $::env(PLAN_CHANNEL_BUFFER) for their far side"
+  puts "plan: $crossing nets cross the slice column, $buffered between a $::env(PLAN_CHANNEL_BUFFER) and a $::env(PLAN_FAR_BUFFER) at a channel's mouths"
 }
 
 proc plan_nets {} {
