@@ -108,11 +108,14 @@ if {[dict get $figures met] && $retapped == 0} {
 set before [cell_record]
 
 # Repair slew and setup with the routed parasitics, SLVT allowed for setup, then hold
+# Repair slew with the level's margin, or the local repair's where it sets none, since
+# the full reroute below lengthens nets again (route-2, and the clean slice run: a
+# buffer into about 100 pins 6 ps over the limit after routing)
 global_route -start_incremental
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 } else {
-  repair_design
+  repair_design -slew_margin $::env(TOUCHUP_SLEW_MARGIN)
 }
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer"
