@@ -97,10 +97,13 @@ synthesized with the slices as black boxes. It takes about 20 minutes.
 |---|---|
 | `make slice-place`, `make top-place` | the flow through placement |
 | `make slice-final`, `make top-final` | the flow to GDS |
-| `make views` | the hand-off views of both levels |
-| `make signoff` | every level to GDS, the sign-off command at both levels, and the project's checks |
-| `make checks` | the project's own checks (reset X-state, SLVT share, scan shift, flat timing, per-instance IR) |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), in `build/views` |
+| `make signoff` | every level to GDS and its views, the sign-off command at both levels with the figures recorded, and the project's checks |
+| `make checks` | the project's own checks on the final databases: reset X-state, SLVT share, scan shift, flat timing, IR per instance, floorplan figures, latency on the final netlists, power per instance |
+| `make checks-fault` | each of those checks on a bad input, which it must catch |
 | `make check-floorplan` | floorplan and scan targets of the placed slice |
+| `make pin-table` | the pin tables of both levels (`doc/pins.rst`) from the final DEFs |
+| `make ir-maps` | pictures of the IR drop per rail for the top and each slice copy |
 | `make model` | the Murphi models of the sequencing protocol (outside CI) |
 
 ## Tools
