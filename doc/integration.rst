@@ -17,6 +17,43 @@ two to ``ring_clk``. In scan shift both clock ports run at 10.0 ns.
 Both clocks must run while their reset pin is low, because the reset synchronizers
 and every flop behind them are synchronous.
 
+The block's Liberty views count the clock insertion from its clock pins, so the chip's
+tree must balance the pins against that figure. The port registers lie within 44 ps
+of the mean register arrival at SS, which the port budgets count from.
+
+.. list-table:: Clock insertion from the pins to the mean register (ps)
+   :header-rows: 1
+
+   * - Level, clock
+     - SS
+     - TT
+     - FF
+     - Port-register skew, SS
+   * - ``stq_top``, ``core_clk``
+     - 468.8
+     - 356.4
+     - 291.2
+     - 43.8 (at most 55.6)
+   * - ``stq_top``, ``ring_clk``
+     - 195.9
+     - 150.8
+     - 125.5
+     - 51.6 (at most 200)
+   * - ``stq_slice``, ``core_clk``
+     - 261.7
+     -
+     -
+     -
+   * - ``stq_slice``, ``ring_clk``
+     - 52.1
+     -
+     -
+     -
+
+The top's figures come from run views-1 (top of patch-top-1) and the skew from
+sign-off run signoff-top-6 on the same layout. The slice's come from its abstract
+(route-3), which writes SS only.
+
 Resets
 ------
 
