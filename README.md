@@ -36,7 +36,7 @@ The specification is in `doc/specification.rst`, every port and register in
 | slice outline | width 1.6 times height | 146.88 x 91.80 um (1.600) | route-2, 7411a06 |
 | plain channels between slices | at most 12 um | 6.0 um | place-1, f01816c |
 | SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
-| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3); the two levels sum to 1.91%. The project's check at 1.25 times the power: every slice instance within 11.4 mV of 21.0, the top's grid 26.4 mV (VSS), a miss that reads about 1.9 times sign-off's drop | patch-top-1, 51a4436; route-3, 6b8d90d |
+| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-6; route-top-1: 18.4 mW) | route-3, 6b8d90d; patch-top-1, 51a4436 |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off, SIGNOFF OPEN on electrical alone (signoff-top-6 on patch-top-1, figures recorded). Slew misses on 2 pins (worst 0.377 ns against 0.32, a 156 um net from the east strip to the west strip); timing, clocks, IR, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants pass (`runs/patch-top.rst`) | route-3, 6b8d90d; patch-top-1, 51a4436; `signoff/pending` |
 
@@ -44,9 +44,14 @@ The slice is signed off (route-3). The top is not: its one open item, slew on tw
 pins, stands in `signoff/pending` with its figure, as do the project's IR check's miss.
 
 Known weaknesses, not yet mended:
-- The project's IR check reads the top's grid at about 1.9 times sign-off's drop on the
-  same layout (patch-top-1). Its feed points and sign-off's differ, and the cause is
-  not traced.
+- Sign-off's IR runs take the SRAM power from the kit's models, and the specification
+  asks that each SRAM carry at least its figure from the memories table. The sign-off
+  configurations now add the difference to the pool and skid FIFO SRAMs, but the top's
+  sign-off has not yet run with it.
+- The IR check's model gives M8 and M9 the sheet resistance of M7, 0.401 ohm a square
+  against the extraction rules' 0.338 and 0.356, which overstates their drop.
+- The routing session's own slew figures can differ from a fresh session's on the same
+  SPEF (patch-top-1's local repair: 0 against 5 pins), and the cause is not traced.
 
 Mended in the flow since patch-top-1 (flow 1dc91dc), and not yet judged on a routed
 run:
