@@ -9,6 +9,8 @@ import sys
 import threading
 import time
 
+from cell_models import write_cell_models
+
 LIMIT = 12
 COMPILE_LIMIT = 1800
 RUN_LIMIT = 900
@@ -84,38 +86,13 @@ if len(slices) != 4:
 progress(f"{arguments.top_netlist}: stq_top, {len(top_modules['stq_top'])} instances, slices {', '.join(slices)}")
 progress(f"{arguments.slice_netlist}: stq_slice, {len(slice_modules['stq_slice'])} instances")
 
-# write cell models from the kit's Liberty
-os.makedirs(arguments.out, exist_ok=True)
-models = os.path.join(arguments.out, "cell_models.v")
-result = subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; "
-                         f"write_verilog -noattr {models}"], capture_output=True, text=True)
-if result.returncode != 0:
-    failures.append(f"yosys could not write the cell models: {result.stderr[-500:]}")
-    finish()
-with open(models) as handle:
-    defined = set(re.findall(r"^module\s+(\S+?)\s*\(", handle.read(), re.MULTILINE))
-for path in macros:
-    with open(path) as handle:
-        defined |= set(re.findall(r"^module\s+(\S+?)\s*[(#]", handle.read(), re.MULTILINE))
-defined.add("stq_slice")
-
-# Give every clock gate variant the latch model of the kit's ICG, which the Liberty reader skips.
+# write cell models from the kit's Liberty, with the SRAMs from their models
 used = {cell for modules in (top_modules, slice_modules) for instances in modules.values() for cell, _ in instances}
-gates = []
-for cell in sorted(used - defined):
-    if re.fullmatch(r"ICGx\d+_ASAP7_75t_S?L", cell):
-        gates.append(cell)
-    else:
-        failures.append(f"no model for cell {cell}")
+models, support, gates, _, problems = write_cell_models(arguments.out, libraries, macros, used - {"stq_slice"})
+failures += problems
 if failures:
     finish()
-support = os.path.join(arguments.out, "support_models.v")
-with open("checks/icg_model.v") as handle:
-    gate_model = handle.read()
-with open(support, "w") as handle:
-    for cell in gates:
-        handle.write(gate_model.replace("ICGx1_ASAP7_75t_L", cell) + "\n")
-progress(f"{len(used)} cell types, models from {len(libraries)} Liberty files, {len(gates)} clock gate models, "
+progress(f"{len(used)} cell types, models from {len(libraries)} Liberty files, {gates} clock gate models, "
          f"SRAMs from {', '.join(macros)}")
 
 # build the bench in Verilator, zero-delay with two-state random initial values

@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from cell_models import write_cell_models
+
 TIME_LIMIT = 1800
 GAP = 8
 
@@ -111,42 +113,14 @@ for chain, length, inverted in plans:
           f"{length} flops on {chain['clock']}, {'inverting' if inverted else 'not inverting'}")
 
 # write cell models from the kit's Liberty, and stubs for cells with no function
-os.makedirs(arguments.out, exist_ok=True)
-models = os.path.join(arguments.out, "cell_models.v")
-result = subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; "
-                         f"write_verilog -noattr {models}"], capture_output=True, text=True)
-if result.returncode != 0:
-    failures.append(f"yosys could not write the cell models: {result.stderr[-500:]}")
-    finish()
-with open(models) as handle:
-    defined = set(re.findall(r"^module\s+(\S+?)\s*\(", handle.read(), re.MULTILINE))
 sources = sorted(glob.glob("rtl/macros/*.sv"))
-for path in sources + arguments.netlist:
-    with open(path) as handle:
-        defined |= set(re.findall(r"^module\s+(\S+?)\s*[(#]", handle.read(), re.MULTILINE))
-gates = []
-stubs = []
-for cell in sorted(set(cells.values()) - defined):
-    if re.fullmatch(r"ICGx\d+_ASAP7_75t_S?L", cell):
-        gates.append(cell)
-    elif re.match(r"(TAPCELL|FILLER|DECAP)", cell):
-        stubs.append(cell)
-    else:
-        failures.append(f"no model for cell {cell}")
+models, support, gates, stubs, problems = write_cell_models(arguments.out, libraries, sources + arguments.netlist,
+                                                            set(cells.values()), stub_physical=True)
+failures += problems
 if failures:
     finish()
-
-# Give every clock gate variant the latch model of the kit's ICG, and the physical cells empty bodies.
-support = os.path.join(arguments.out, "support_models.v")
-with open("checks/icg_model.v") as handle:
-    gate_model = handle.read()
-with open(support, "w") as handle:
-    for cell in gates:
-        handle.write(gate_model.replace("ICGx1_ASAP7_75t_L", cell) + "\n")
-    for cell in stubs:
-        handle.write(f"module {cell};\nendmodule\n\n")
 print(f"scan_shift: {arguments.level}: cell models from {len(libraries)} Liberty files, "
-      f"{len(gates)} clock gate models, {len(stubs)} physical cell stubs")
+      f"{gates} clock gate models, {stubs} physical cell stubs")
 
 # write the bench: every chain shifts 0011 repeated, a gap and a single one
 period = arguments.period
