@@ -109,7 +109,11 @@ levels, faults, record``. Its figures are the slice's rows in ``runs/signoff.csv
      - 13,484
      - 13,484, against at most 13,500
 
-The slice's hold slack now clears the 6 ps that its registers lose inside the top.
+The slice's hold slack now clears the 6 ps that its registers lose inside the top. The
+project's checks that need only the slice passed on its final database: the
+floorplan figures (outline 1.6000, die 13,484 um2, utilization 53.4%, pins, layers up
+to M6, nine chains of at most 541 flops traced in the database), scan shift through
+all nine chains, and the SLVT share (0 of 20,817 cells).
 Its picture from the GDS is ``runs/layout-clean-1-slice.png``.
 
 Top

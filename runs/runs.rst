@@ -119,3 +119,33 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router)
      - as route-top-1
+   * - top-dev-1 to top-dev-3
+     - ``stq_top``
+     - ace445e to 2545e8e with route-3's slice views (``runs/top-dev.rst``)
+     - global route
+     - +2.5, -1.6, +1.1
+     - 0
+     - +2.6, +0.8, +5.2
+     - 0
+     - not routed
+     - 187.6 x 389.1
+   * - clean-1
+     - ``stq_slice``
+     - 8afd7c0, from an empty build folder (``runs/clean-1.rst``)
+     - GDS, whole sign-off run: SIGNOFF PASS, 27 passed
+     - +15.4 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8
+   * - clean-1
+     - ``stq_top``
+     - e9a6d57 with clean-1's slice views
+     - global route; detailed route under way
+     - -0.3
+     - -0.3
+     - +4.7
+     - 0
+     - not yet routed
+     - 187.6 x 389.1

@@ -18,7 +18,8 @@ strip.
 `runs/layout-patch-top-1.png` shows the routed top of run patch-top-1 (flow
 51a4436, RTL 33db1a4) from its GDS, `runs/layout-route-top-3.png` that of route-top-3
 (flow 6ef681e) and `runs/layout-route-top-1.png` that of route-top-1 (commit d62ea3f),
-all written by `flow/picture.py`.
+all written by `flow/picture.py`. `runs/layout-clean-1-slice.png` shows the routed
+slice of clean run clean-1 from its GDS.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
@@ -27,21 +28,23 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +27.8 ps (sign-off, route-3); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | route-3, 6b8d90d; patch-top-1, 51a4436 with RTL 33db1a4 |
-| hold | at SS and FF | slice: +4.4 ps at FF (sign-off, route-3); top: +0.4 ps at FF (sign-off, signoff-top-6); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | route-3, 6b8d90d; patch-top-1, 51a4436 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top not yet routed); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1); top: +0.4 ps at FF (sign-off, signoff-top-6); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
-| doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL; the bench's bound of 12 holds in gate simulation on both netlists of the slice (route-1) and of the top (route-top-1) | bench `latency`; route-1; route-top-1 |
-| slice utilization | 53% | 53.2% (route-3); 54.1% in route-1 | route-3, 6b8d90d; route-1 |
-| slice outline | width 1.6 times height | 146.88 x 91.80 um (1.600) | route-2, 7411a06 |
-| plain channels between slices | at most 12 um | 6.0 um | place-1, f01816c |
-| SLVT share | at most 32% per level | 0% in the slice and the top | route-1; route-top-1 |
+| doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation (clean-1's slice); 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay (latency-netlist-1: patch-top-1 with route-3) | bench `latency`; clean-1; latency-netlist-1 |
+| slice utilization | 53% | 53.4% (clean-1, final database) | clean-1, 8afd7c0 |
+| slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 | clean-1, 8afd7c0 |
+| plain channels between slices | at most 12 um | 6.024, 5.976 and 6.024 um, no rows or cells (floorplan-final-1 on patch-top-1) | floorplan-final-1 |
+| SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
-| power at the peak workload | (for IR) | slice 15.5 mW (route-3); top's own cells and SRAMs 22.4 mW, 84.6 mW with the four slices (signoff-top-6; route-top-1: 18.4 mW) | route-3, 6b8d90d; patch-top-1, 51a4436 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, figures recorded in `runs/signoff.csv` (route-3, `runs/route-3.rst`); top: not signed off, SIGNOFF OPEN on electrical alone (signoff-top-6 on patch-top-1, figures recorded). Slew misses on 2 pins (worst 0.377 ns against 0.32, a 156 um net from the east strip to the west strip); timing, clocks, IR, DRC, LVS, equivalence, gate simulation, bench, coverage and mutants pass (`runs/patch-top.rst`) | route-3, 6b8d90d; patch-top-1, 51a4436; `signoff/pending` |
+| power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top is in detailed routing with the flow's fixes for both pins | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
 
-The slice is signed off (route-3). The top is not: its one open item, slew on two
-pins, stands in `signoff/pending` with its figure, as do the project's IR check's miss.
+The slice is signed off on the clean run clean-1. The top is not: its last whole
+sign-off run (patch-top-1) left slew on two pins, which stands in `signoff/pending`
+with its figure, and clean-1's top, which carries the flow's fixes, was still being
+routed when this was written.
 
 Known weaknesses, not yet mended:
 - Sign-off's IR runs take the SRAM power from the kit's models, and the specification
