@@ -201,3 +201,35 @@ counter loop at SS (about 240 ps of SRAM output and 450 ps of logic against abou
 1,040 ps), 50 ps of SRAM hold with about five buffers an input, port budgets that leave
 520 to 630 ps at SS, an ingress fan-out of at most 190 um a lane, scan in 8 chains of
 600 flops, and about 1,000 free M6 tracks over SRAM B against about 300 nets.
+
+Status on the clean run
+-----------------------
+
+Clean run clean-1 had signed off the slice and not yet routed the top when this status
+was written. The table gives, for each row's tests, what has run on clean-1's RTL and
+netlists.
+
+.. list-table:: Tests of the findings on clean-1
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rows
+     - Status
+   * - 1, 2, 3, 4, 5, 7, 9, 10, 11, 12, 13, 16 (bench runs)
+     - Every bench run named (``overflow``, ``post_race``, ``core_reset``, ``ring``,
+       ``parking``, ``errors``, ``backpressure``) passed in the slice's sign-off run
+       on the RTL and on the slice's synthesized and final netlists. The same runs on
+       the top's final netlist have not run on clean-1.
+   * - 4 (crossing check)
+     - Passed in the slice's sign-off run. The top's has not run on clean-1.
+   * - 5 (four-state reset simulation)
+     - Not run on clean-1. It reads the RTL only, which is unchanged since the freeze.
+   * - 6, 14 (IR)
+     - Sign-off's IR check passed on the slice (0.319% against 0.5%, sources at the
+       crossings). The per-instance report at 1.25 times has not run on clean-1. Its
+       last run, ir-trace-1 on patch-top-1 and route-3, passed.
+   * - 8 (floorplan)
+     - The floorplan check passed on clean-1's final slice database (outline 1.6000,
+       utilization 53.4%).
+   * - 1, 11, 15, 16 (``make model``)
+     - Not run on clean-1. The models read no RTL or netlist.
