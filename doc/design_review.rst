@@ -223,7 +223,7 @@ netlists.
    * - 4 (crossing check)
      - Passed in the slice's sign-off run. The top's has not run on clean-1.
    * - 5 (four-state reset simulation)
-     - Not run on clean-1. It reads the RTL only, which is unchanged since the freeze.
+     - Passed at e9a6d57 (``make check-xstate``). It reads the RTL only.
    * - 6, 14 (IR)
      - Sign-off's IR check passed on the slice (0.319% against 0.5%, sources at the
        crossings). The per-instance report at 1.25 times has not run on clean-1. Its
@@ -232,4 +232,6 @@ netlists.
      - The floorplan check passed on clean-1's final slice database (outline 1.6000,
        utilization 53.4%).
    * - 1, 11, 15, 16 (``make model``)
-     - Not run on clean-1. The models read no RTL or netlist.
+     - Every run gave its expected result in run model-2. The models read no RTL or
+       netlist. Run ``plan_as_written`` first failed there, because its parallel
+       search met another fault of the plan first, and it now searches on one thread.

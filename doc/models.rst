@@ -144,21 +144,24 @@ constant             value  meaning
 Results
 -------
 
-The figures are from one run with two threads.
+The figures are from run model-2. The passing runs search on two threads. A run that
+expects a counterexample searches on one, so that it always meets the same first
+counterexample: on two threads, ``plan_as_written`` once met the release queue
+overflow (the fault of ``no_credit``) before the failed agreement, and failed.
 
 ==================  =================================================  ==========  ======  =============================================
 run                 setting                                            states      time    result
 ==================  =================================================  ==========  ======  =============================================
 messages            architecture                                       29,344      3 s     no error
-slice_enable        slice ENABLE written at any time                   678         0 s     parked entry reachable fails (expected)
-pipeline            REINJECT_CREDIT = 1, FORWARD_WRITE = 1             1,372,790   153 s   no error
-plan_as_written     REINJECT_CREDIT = 0, FORWARD_WRITE = 0             111,774     7 s     agreement fails (expected)
-no_credit           REINJECT_CREDIT = 0                                231,983     18 s    release queue overflow (expected)
-no_lost_forward     FORWARD_WRITE = 0                                  171,170     12 s    agreement fails (expected)
-no_cancel           FAULT = 1                                          138,196     9 s     agreement fails (expected)
-no_f1               FAULT = 2                                          5,290       0 s     agreement fails (expected)
-no_f2               FAULT = 3                                          32,082      1 s     agreement fails (expected)
-cancel_input        FAULT = 4                                          142,962     10 s    agreement fails (expected)
+slice_enable        slice ENABLE written at any time                   551         0 s     parked entry reachable fails (expected)
+pipeline            REINJECT_CREDIT = 1, FORWARD_WRITE = 1             1,372,790   143 s   no error
+plan_as_written     REINJECT_CREDIT = 0, FORWARD_WRITE = 0             101,000     12 s    agreement fails (expected)
+no_credit           REINJECT_CREDIT = 0                                347,072     49 s    release queue overflow (expected)
+no_lost_forward     FORWARD_WRITE = 0                                  100,926     11 s    agreement fails (expected)
+no_cancel           FAULT = 1                                          113,439     14 s    agreement fails (expected)
+no_f1               FAULT = 2                                          7,851       0 s     agreement fails (expected)
+no_f2               FAULT = 3                                          23,254      2 s     agreement fails (expected)
+cancel_input        FAULT = 4                                          118,637     14 s    agreement fails (expected)
 ==================  =================================================  ==========  ======  =============================================
 
 A run that finds a counterexample stops at the first one, so its state count is

@@ -3,7 +3,11 @@
 MODEL_DIR := build/model
 MODEL_TIMEOUT := 300
 MODEL_CC := cc -O2 -mcx16
-RUMUR := rumur --threads 2
+# A run that must pass searches on two threads. A run that expects a counterexample
+# searches on one, since a parallel search can meet another of the plan's faults first
+# (plan_as_written found the release queue overflow before the failed agreement).
+RUMUR := rumur
+model_threads = $(if $(filter pass,$($(1).expect)),2,1)
 
 # runs: source model, constants to set, and the expected result
 # (pass, or the property or assertion the counterexample must break)
@@ -72,7 +76,7 @@ $(MODEL_DIR)/%.result: model-always
 	  grep -q "^  $$name: $$value;" $(MODEL_DIR)/$*.m \
 	    || { echo "FAIL $*: constant $$name not found" > $@; exit 0; }; \
 	done
-	@test -f $@ || $(RUMUR) --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m \
+	@test -f $@ || $(RUMUR) --threads $(call model_threads,$*) --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m \
 	  || echo "FAIL $*: rumur failed" > $@
 	@test -f $@ || $(MODEL_CC) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread \
 	  || echo "FAIL $*: compile failed" > $@
