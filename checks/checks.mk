@@ -30,7 +30,7 @@ check-xstate-fault:
 	else echo "check_xstate: the check failed, but not on the unreset valid flop"; exit 1; fi
 
 # SLVT share of each level
-SLVT_STAGE ?= place
+SLVT_STAGE ?= final
 SLVT_SLICE_DATABASE ?= $(BUILD)/stq_slice/$(SLVT_STAGE).odb
 SLVT_TOP_DATABASE ?= $(BUILD)/stq_top/$(SLVT_STAGE).odb
 check-slvt:
