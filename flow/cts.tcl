@@ -100,9 +100,13 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
     if {$driver eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
       continue
     }
+    # Judge the clock sinks only. A wire buffer that the long-wire repair put on the tree
+    # is a load too, and giving it a buffer of its own strung buffers along the trunk
+    # (clean-1: an egress register 290 ps after the mean at global route).
     lassign [[$driver getInst] getLocation] driver_x driver_y
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $tree_masters} {
+      set load [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || $load in $tree_masters || [regexp {^(BUF|INV)} $load]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] sink_x sink_y
