@@ -186,6 +186,39 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# The tree cells from a driver up to the clock source, the driver first
+proc tree_ancestors {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set names {}
+  while {$inst ne "NULL" && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    lappend names [$inst getName]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return $names
+}
+
+# The latest register arrival below each register driver, its whole subtree included. A
+# driver that also feeds later branches through wire buffers must not be delayed for its
+# own registers alone (clean-1: an egress lane's leaf 127 ps after the mean at global
+# route, below a driver delayed nine times).
+proc subtree_latest {groups} {
+  set latest [dict create]
+  dict for {name group} $groups {
+    set time [tcl::mathfunc::max {*}$group]
+    foreach ancestor [tree_ancestors $name] {
+      if {![dict exists $latest $ancestor] || [dict get $latest $ancestor] < $time} {
+        dict set latest $ancestor $time
+      }
+    }
+  }
+  return $latest
+}
+
 # Even out the tree's leaves at SS. The tree builder pads each clock gate by its own
 # estimate of the gate's subtree, which left the top's registers spread over 180 ps. Delay
 # the input of every leaf driver whose registers are early against the target percentile
@@ -204,14 +237,34 @@ proc balance_leaves {clock percentile} {
     }
     set times [lsort -real $times]
     set target [lindex $times [expr {int($percentile * ([llength $times] - 1))}]]
-    set added 0
+    set latest [expr {[info exists ::env(CTS_LEAF_GROUP)] && $::env(CTS_LEAF_GROUP) eq "latest"}]
+    if {$latest} {
+      set subtree [subtree_latest $groups]
+    }
+    set chosen {}
     dict for {name group} $groups {
       set arrival [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
-      if {[info exists ::env(CTS_LEAF_GROUP)] && $::env(CTS_LEAF_GROUP) eq "latest"} {
-        set arrival [tcl::mathfunc::max {*}$group]
+      if {$latest} {
+        set arrival [expr {[dict exists $subtree $name] ? [dict get $subtree $name] : [tcl::mathfunc::max {*}$group]}]
       }
-      if {$arrival > $target - $::env(CTS_LEAF_STEP)} {
-        continue
+      if {$arrival <= $target - $::env(CTS_LEAF_STEP)} {
+        lappend chosen $name
+      }
+    }
+    set added 0
+    foreach name $chosen {
+      # Leave a driver to an ancestor that this round delays already
+      if {$latest} {
+        set covered 0
+        foreach ancestor [lrange [tree_ancestors $name] 1 end] {
+          if {$ancestor in $chosen} {
+            set covered 1
+            break
+          }
+        }
+        if {$covered} {
+          continue
+        }
       }
       set inst [$block findInst $name]
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
