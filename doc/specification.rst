@@ -410,9 +410,12 @@ within about 12 ps. The slice's own final report times the clock ports through a
 driving cell (21 ps more at SS), whose delay the top's buffer beside the pin takes
 over, so the tree never reads that report.
 
-In the top only ``core_clk`` is balanced leaf by leaf, each leaf judged by its latest
-register. A register more than 60 um from its leaf buffer gets a buffer of its own,
-as do clock wires over 100 um. Both are chosen among the timer's clock nets only.
+In the top only ``core_clk`` is balanced leaf by leaf. Each leaf driver is judged by
+the latest register of its whole subtree, and a driver whose ancestor is delayed in
+the same round is left alone, because a driver can also feed later branches through
+wire buffers. A register more than 60 um from its leaf buffer gets a buffer of its
+own, as do clock wires over 100 um. Both are chosen among the timer's clock nets, and
+only clock sinks (registers, clock gates and macros) count as far registers.
 Since the leaf balancing delays a leaf driver as a whole, a register that hangs on a
 delayed leaf through such a buffer comes out late. The repair stage on the routed top
 moves that buffer's input to the net upstream on the same branch, below the same
