@@ -3,9 +3,9 @@ Clean run clean-1
 
 Clean-1 builds both levels from a fresh clone of the repository with an empty build
 folder, stage by stage, as ``make signoff`` does. The slice was built at flow commit
-8afd7c0. Every later commit up to e9a6d57 leaves the slice's stage inputs unchanged,
-and ``make slice-final slice-abstract`` at e9a6d57 rebuilt nothing. The top was started
-at e9a6d57.
+8afd7c0. The later commits up to a70af6f change only the slice's tree stage script,
+whose runs at 5aec63b and a70af6f wrote a byte-identical database, so no later slice
+stage ran again. The top was built to global route at a70af6f.
 
 Slice
 -----
@@ -119,14 +119,27 @@ Its picture from the GDS is ``runs/layout-clean-1-slice.png``.
 Top
 ---
 
-The top's stages ran at e9a6d57 with clean-1's slice views. The tree stage gave 12
-far-register buffers, all on clock nets, and balanced the slices' branch to 7.5 ps on
-estimated wires against the abstract's 260.8 ps. The channel plan gave 668 per-slice
-buffers, sized up 166 trunk drivers, and put 10 crossing data nets between mouth
-buffers. Global route ended without overflow and without a slew pin over the limit,
-with setup at -0.3 ps (one endpoint) and hold at +4.7 ps at FF on estimated wires.
+The top's stages first ran at e9a6d57 with clean-1's slice views. At global route one
+egress register (``g_egress[3].u_lane.skid_valid_reg``, a port register's neighbour on
+the same leaf as ``desc3_valid_reg``) got the clock 290 ps after the mean at SS. Its
+leaf hung below a tree driver that the leaf balancing had delayed nine times for its
+own registers, behind a chain of far-register buffers that the tree stage had given
+to the long-wire repair's buffers on the trunk. Two fixes to the tree stage followed,
+each leaving the slice's tree byte-identical, so that only the slice's tree stage ran
+again:
 
-.. list-table:: Top at global route, clean-1 against route-top-3
+* 5aec63b: far-register buffers judge clock sinks only (6 far buffers, against 12).
+  The register came to 127 ps after the mean.
+* a70af6f: the leaf balancing judges a driver by the latest register of its whole
+  subtree, and leaves a driver to an ancestor delayed in the same round. The latest
+  ``core_clk`` register is now 57 ps after the mean (a skid data register of egress
+  lane 2), and the latest ``ring_clk`` register 119 ps (its port skew limit is 200).
+
+The channel plan gave 668 per-slice buffers, sized up 166 trunk drivers, and put 10
+crossing data nets between mouth buffers. The tree stage balanced the slices' branch
+to 2.4 ps on estimated wires against the abstract's 260.8 ps.
+
+.. list-table:: Top at global route, clean-1 (a70af6f) against route-top-3
    :header-rows: 1
 
    * - Figure
@@ -134,20 +147,30 @@ with setup at -0.3 ps (one endpoint) and hold at +4.7 ps at FF on estimated wire
      - clean-1
    * - Setup WNS SS (ps)
      - -7.0
-     - -0.3
-   * - Hold WNS FF (ps)
-     - +1.9
-     - +4.7
+     - +2.6
+   * - Hold WNS SS / FF (ps)
+     - -1.2 / +1.9
+     - -0.9 / +1.4
    * - Slew pins over the limit
      - 8
      - 0
+   * - Overflow
+     - 0
+     - 0
    * - Cells
      - 28,734
-     - 26,557
+     - 27,476
    * - Far-register buffers (on data nets)
      - 56 (48)
-     - 12 (0)
+     - 6 (0)
 
-Detailed routing of the top started at 23:55 and had not ended when this record was
-written. The top's routed repair, final stage, views, sign-off and the project's
-checks on the clean run are still to run.
+One ``core_clk`` register, ``g_fifo[3].u_fifo.tail[4]_reg``, gets the clock 180 ps
+before the mean at global route. It is not a port register, and the routed repair
+stage judges its hold. It is not yet explained.
+
+Detailed routing of the top started again at 01:00 at a70af6f and had not ended when
+the session's work was landed, so it was stopped. The top's detailed route, routed
+repair, final stage, views, sign-off and the project's checks on clean-1 are still to
+run. The next run continues from the saved global route with ``make signoff`` in the
+clean clone at the landed commit, once that commit leaves the stages' inputs as
+they are.

@@ -141,11 +141,11 @@ their hold figures are not repaired and say little. Area is the outline.
      - 146.9 x 91.8
    * - clean-1
      - ``stq_top``
-     - e9a6d57 with clean-1's slice views
-     - global route; detailed route under way
-     - -0.3
-     - -0.3
-     - +4.7
+     - a70af6f with clean-1's slice views
+     - global route; detailed route stopped at the session's end
+     - +2.6
+     - 0
+     - +1.4
      - 0
      - not yet routed
      - 187.6 x 389.1

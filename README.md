@@ -28,7 +28,7 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top not yet routed); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +2.6 ps at global route); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
 | hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1); top: +0.4 ps at FF (sign-off, signoff-top-6); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
@@ -39,12 +39,12 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top is in detailed routing with the flow's fixes for both pins | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top, with the flow's fixes for both pins, has reached global route without a slew pin over the limit and is not yet routed | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
 
 The slice is signed off on the clean run clean-1. The top is not: its last whole
 sign-off run (patch-top-1) left slew on two pins, which stands in `signoff/pending`
-with its figure, and clean-1's top, which carries the flow's fixes, was still being
-routed when this was written.
+with its figure, and clean-1's top, which carries the flow's fixes, has reached
+global route only.
 
 Known weaknesses, not yet mended:
 - Sign-off's IR runs take the SRAM power from the kit's models, and the specification
