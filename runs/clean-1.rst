@@ -168,9 +168,79 @@ One ``core_clk`` register, ``g_fifo[3].u_fifo.tail[4]_reg``, gets the clock 180 
 before the mean at global route. It is not a port register, and the routed repair
 stage judges its hold. It is not yet explained.
 
-Detailed routing of the top started again at 01:00 at a70af6f and had not ended when
-the session's work was landed, so it was stopped. The top's detailed route, routed
-repair, final stage, views, sign-off and the project's checks on clean-1 are still to
-run. The next run continues from the saved global route with ``make signoff`` in the
-clean clone at the landed commit, once that commit leaves the stages' inputs as
-they are.
+Top, detailed route and routed repair
+-------------------------------------
+
+``make signoff`` continued in the clean clone at 5971c44, whose commits after a70af6f
+change only records, so that no stage ran again before the top's detailed route. The
+detailed route took 146 minutes at 12 threads (9,759 violations after the first
+pass, 11 after the sixth, none after a seventh pass over the stubborn tiles).
+
+.. list-table:: Top after detailed route, clean-1 (flow's own timer on the extracted SPEF)
+   :header-rows: 1
+
+   * - Figure
+     - Routing session
+     - Fresh session (routed repair stage)
+   * - Setup WNS SS (ps)
+     - -4.3
+     - +19.2
+   * - Hold WNS FF (ps)
+     - -24.3
+     - -24.3
+   * - Slew pins over the limit
+     - 28 (worst 411.9 ps against 320)
+     - 28
+   * - Router violations
+     - 0
+     -
+
+**Setup, the two sessions.** The routing session's worst path runs from the input
+``desc0_ready`` to egress lane 0's clock gate. Its input delay counts from the clock
+pin that the SDC chose as the one nearest the mean arrival (``at_mean_arrival``), and
+the routing session chose it on the global route's estimated parasitics: on the
+extracted SPEF that pin gets the clock at 535.3 ps against a mean of 501.6 ps, which
+takes 33.7 ps from every input path. The fresh session reads the SDC before the SPEF,
+with no parasitics at all, and so chooses yet another pin. Sign-off reads the SDC
+with its own extracted parasitics in force. Every stage that judges a routed database
+should therefore read the SPEF, then the SDC, then the SPEF again, as the abstract
+stage already does; this is not yet so in the route, routed repair, local repair and
+final stages, and it is one cause of the routing session's figures differing from a
+fresh session's (README, known weaknesses).
+
+**Hold.** The worst hold paths at FF are scan shift paths from egress lane 0's
+descriptor port registers (``desc0_data``) to lane 1's (``desc1_data``), whose clocks
+arrive 88 ps apart at FF (278.9 against 366.8 ps). At global route the worst hold at
+FF was +1.4 ps.
+
+**Slew.** All 28 pins over the limit are on long nets that global route had passed
+with its 10% margin:
+
+* the trunks of the channel plan's per-slice buffers (``post_data`` and
+  ``post_index``): an INVx8 in the west strip at the middle of the column drives four
+  BUFx6f, one beside each slice, over a span of about 295 um, with 56 to 65 fF of
+  wire (worst 409 ps at the far buffer's input);
+* the ring's inputs to ``u_slice0`` (``ring[*]``): an INVx2 beside the ring node drives
+  about 220 um north to the slice's pin, with 48 to 58 fF of wire;
+* input buffers of host-slave registers that stand 177 to 230 um from their port
+  (``net3074`` into ``u_host_slave.w_in_data[250]_reg``: 411.9 ps).
+
+Global route's estimate (``estimate_parasitics -global_routing``) has no coupling
+capacitance, and on nets of 180 to 300 um its slew fell short of the extracted one by
+more than the 10% margin. Buffering such nets by length at global route (a maximum
+wire length for the top's ``repair_design``) is the fix that follows from this; it is
+not yet in the flow.
+
+The routed repair stage judged the routed database in a fresh session, repaired slew
+with a 5% margin (36 buffers in 40 nets, 2 resized), found no setup violation, and
+inserted 118 hold buffers (its own figure for hold went from -30.2 to +4.1 ps), then
+routed all 29,110 nets again on their guides, since rerouting only the changed nets
+had left pins of untouched cells without an access point on the slice.
+
+**Incremental routing, tried.** To judge whether routing only the changed nets would
+save time at the top, 200 three-pin nets of the routed top had their wires taken off
+and ``detailed_route`` ran on the rest, at 3 threads beside the routed repair. After
+14 minutes its first pass had not reached 10% of the tiles, which the full route
+passed in one minute at 12 threads. That suggests that the router's first pass works
+every tile whether or not its nets are routed, so the test was stopped and the stages
+keep the full reroute.

@@ -149,3 +149,14 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - not yet routed
      - 187.6 x 389.1
+   * - gr-wire-1
+     - ``stq_top``
+     - a70af6f's tree database, global-route repair with a 150 um maximum wire length
+       (``runs/gr-wire-1.rst``)
+     - global route
+     - +4.7
+     - 0
+     - -1.2
+     - 0
+     - not routed
+     - 187.6 x 389.1
