@@ -205,9 +205,9 @@ counter loop at SS (about 240 ps of SRAM output and 450 ps of logic against abou
 Status on the clean run
 -----------------------
 
-Clean run clean-1 had signed off the slice and not yet routed the top when this status
-was written. The table gives, for each row's tests, what has run on clean-1's RTL and
-netlists.
+Clean run clean-1 had signed off the slice, and had routed the top and repaired it once
+on its routed database without signing it off, when this status was written. The
+table gives, for each row's tests, what has run on clean-1's RTL and netlists.
 
 .. list-table:: Tests of the findings on clean-1
    :header-rows: 1

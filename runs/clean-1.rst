@@ -173,7 +173,7 @@ Top, detailed route and routed repair
 
 ``make signoff`` continued in the clean clone at 5971c44, whose commits after a70af6f
 change only records, so that no stage ran again before the top's detailed route. The
-detailed route took 146 minutes at 12 threads (9,759 violations after the first
+detailed route stage took 142 minutes at 12 threads (9,759 violations after the first
 pass, 11 after the sixth, none after a seventh pass over the stubborn tiles).
 
 .. list-table:: Top after detailed route, clean-1 (flow's own timer on the extracted SPEF)
@@ -244,3 +244,51 @@ and ``detailed_route`` ran on the rest, at 3 threads beside the routed repair. A
 passed in one minute at 12 threads. That suggests that the router's first pass works
 every tile whether or not its nets are routed, so the test was stopped and the stages
 keep the full reroute.
+
+.. list-table:: Top after the routed repair (eco stage), clean-1, in the stage's session on the SPEF of its own route
+   :header-rows: 1
+
+   * - Figure
+     - After detailed route (fresh session)
+     - After the routed repair
+   * - Setup WNS SS (ps)
+     - +19.2
+     - +21.4
+   * - Hold WNS SS / FF (ps)
+     - +5.6 / -24.3
+     - +12.7 / +0.5
+   * - Slew pins over the limit
+     - 28
+     - 8 (worst 418.4 ps against 320)
+   * - Cells
+     - 27,476
+     - 27,630
+   * - Router violations
+     - 0
+     - 0
+   * - Run time
+     - 142 min (stage)
+     - 107 min (stage)
+
+The routed repair stage took 107 minutes at 12 threads, 104 of them in its full route,
+which ended with no router violation. Hold at FF came to +0.5 ps, under the top's 2 ps floor, on
+``decode_post_data`` and host-slave data registers. Of the 28 slew pins, 8 remain
+over the limit, and one trunk (``plan_slice11488/A``, 418.4 ps) is worse than before:
+the repair judged the nets that it buffered without wires (EST-0027), by their pins
+alone, and the new route made them as long as before. ``_14412_`` and ``_14413_``
+(ring inputs to ``u_slice0``) remain at 346.9 and 334.6 ps.
+
+The local repair stage (touchup) then started at 05:33: it sized 16 drivers up, put
+4 buffers halfway along the trunks over 90 um, inserted 75 hold buffers, and began a
+third full route of 29,264 nets. That route takes 1.7 to 2.3 hours (the first two took 140 and 104 minutes), which
+would end past the point where the session's work had to be landed, so clean-1's top stops
+there: the routed repair's database (``eco.odb``) is saved, and ``make signoff`` at the
+same commit continues from the local repair stage.
+
+**What this run shows.** Both of the top's remaining faults come from estimates that
+miss long wires: global route's estimated parasitics on nets of 180 to 300 um, and
+the routed repair's wire-less judgement of the nets that it buffers. Buffering long
+nets by length at global route (gr-wire-1, ``runs/gr-wire-1.rst``) removes such nets
+before any route, at the cost of about 1,200 cells; the clean run keeps the flow as it
+is, so that its slice, signed off at the same flow, stays valid.
+

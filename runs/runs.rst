@@ -141,13 +141,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 146.9 x 91.8
    * - clean-1
      - ``stq_top``
-     - a70af6f with clean-1's slice views
-     - global route; detailed route stopped at the session's end
-     - +2.6
+     - a70af6f with clean-1's slice views, continued at 5971c44
+     - routed repair (flow's timer; 8 slew pins over); local repair stopped in its route
+     - +21.4
      - 0
-     - +1.4
+     - +0.5
      - 0
-     - not yet routed
+     - 0 (router)
      - 187.6 x 389.1
    * - gr-wire-1
      - ``stq_top``

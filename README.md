@@ -28,8 +28,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +2.6 ps at global route); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
-| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1); top: +0.4 ps at FF (sign-off, signoff-top-6); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation (clean-1's slice); 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay (latency-netlist-1: patch-top-1 with route-3) | bench `latency`; clean-1; latency-netlist-1 |
@@ -39,44 +39,66 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top, with the flow's fixes for both pins, has reached global route without a slew pin over the limit and is not yet routed | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top, with the flow's fixes for both pins, was stopped in its local repair stage with 8 slew pins over the limit after its routed repair (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
 
 The slice is signed off on the clean run clean-1. The top is not: its last whole
 sign-off run (patch-top-1) left slew on two pins, which stands in `signoff/pending`
-with its figure, and clean-1's top, which carries the flow's fixes, has reached
-global route only.
+with its figure. Clean-1's top, which carries the flow's fixes for those two pins, was
+routed and repaired once on its routed database, and was stopped during its local
+repair stage because its third full route would not end before the work had to be
+landed (`runs/clean-1.rst`). After its routed repair the flow's own timer found setup
++21.4 ps, hold +0.5 ps at FF (under the top's 2 ps floor) and 8 pins over the slew
+limit, on nets of 180 to 300 um.
 
 Known weaknesses, not yet mended:
+- Global route's estimated parasitics have no coupling, and on clean-1's top they
+  missed the slew of nets of 180 to 300 um by more than the 10% margin (28 pins over
+  the limit after detailed route, none at global route). The routed repair then
+  buffers such nets by their pins alone, since the nets that it changes have no wires
+  (EST-0027), and the next route made one of them worse (418.4 ps against 320).
+  A 150 um wire bound at global route (gr-wire-1, `runs/gr-wire-1.rst`) buffers them
+  before any route, and is judged only at global route so far.
+- The stages that judge a routed database read the SDC before the SPEF, so that the
+  port budgets count from the clock pin that is nearest the mean arrival on other
+  parasitics: on clean-1's routed top the routing session's reference pin sat 33.7 ps
+  after the mean, which took that much from every input path (setup -4.3 ps against
+  +19.2 ps in a fresh session). Sign-off reads the SDC with its parasitics in force.
+  Reading the SPEF, the SDC and the SPEF again, as the abstract stage does, is the fix;
+  it is not yet in the route, routed repair, local repair and final stages.
+- Each routed repair routes the whole level again (about 1.7 to 2.3 hours at the
+  top), because rerouting only the changed nets left pins without an access point
+  on the slice, and a test at the top found no saving (`runs/clean-1.rst`).
 - Sign-off's IR runs take the SRAM power from the kit's models, and the specification
   asks that each SRAM carry at least its figure from the memories table. The sign-off
   configurations now add the difference to the pool and skid FIFO SRAMs, but the top's
   sign-off has not yet run with it.
 - The IR check's model gives M8 and M9 the sheet resistance of M7, 0.401 ohm a square
   against the extraction rules' 0.338 and 0.356, which overstates their drop.
-- The routing session's own slew figures can differ from a fresh session's on the same
-  SPEF (patch-top-1's local repair: 0 against 5 pins), and the cause is not traced.
 
-Mended in the flow since patch-top-1 (flow 1dc91dc), and not yet judged on a routed
-run:
+Mended in the flow since patch-top-1 (flow 1dc91dc), and judged on clean-1's routed
+top without a sign-off run:
 - The tree stage chose the nets for far-register buffers by driver name (`clkbuf_*`
   and `wire*`), which also matched repair's buffers on data nets: 48 of route-top-3's
-  56 far buffers stood on data and scan nets. It now takes the timer's clock nets, and
-  the top's tree stage gave 12 such buffers (top-dev-1).
+  56 far buffers stood on data and scan nets. It now takes the timer's clock nets and
+  only clock sinks; clean-1's top has 6 far buffers, all on clock nets, and none of its
+  routed slew pins is on one.
 - The channels between slices carry no rows. The top now plans the nets that cross
-  the slice column before global routing (specification, Floorplan, Top).
-- Every stage after detailed routing and the final report now sets the cut layers'
+  the slice column before global routing (specification, Floorplan, Top). The plan's
+  per-slice buffers hang on trunks of about 295 um, which are the long nets of the
+  first weakness above.
+- Every stage after detailed routing and the final report set the cut layers'
   resistance from the kit's RC table before extracting. This changes no figure: the
-  kit's RC script already stores the same values, and views-1 found the local repair's
-  SPEF and the last repair stage's SPEF identical. The cause that `runs/patch-top.rst`
-  gave for the local repair's missed slew pins (cuts extracted as shorts) is therefore
-  wrong. The local repair stage reported 0 slew violations in its routing session, and
-  a fresh session on the same SPEF found 5. Stages judge a routed database in a fresh
-  session, but the cause of that difference is not traced.
-- The tree stage balanced the slices' clock branch against the slice's own report,
-  which counts the clock port's driving cell (283.0 ps against 261.7 ps from the pin
-  on, at SS), and the top's last repair stage delayed the branch again on routed
-  wires. The tree stage now reads the abstract's insertion from the pins, the grid
-  stage draws the M8 and M9 straps 2.0 um wide, and the last repair stage is gone.
+  kit's RC script already stores the same values, so the cause that
+  `runs/patch-top.rst` gave for the local repair's missed slew pins (cuts extracted as
+  shorts) is wrong. The SDC read before the SPEF (second weakness above) explains the
+  routing session's port figures differing from a fresh session's; the slew
+  difference that patch-top's local repair showed is not traced.
+- The tree stage balances the slices' clock branch against the abstract's insertion
+  from the pins (clean-1: within 2.4 ps of 260.8 ps), the grid stage draws the M8 and
+  M9 straps 2.0 um wide, and the last repair stage is gone. After clean-1's detailed
+  route of the top the latest `core_clk` register is 47.0 ps after the mean at SS and
+  43.0 ps at FF (egress lane 2's skid data), within the 55.6 ps that sign-off gives
+  port registers.
 
 ## RTL freeze
 
