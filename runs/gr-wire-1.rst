@@ -44,3 +44,9 @@ The length bound costs 1,174 cells and no routing resource that global route cou
 see, and keeps setup. Whether it clears the routed slew is not known: that takes a
 detailed route of the top (about 2.5 hours at 12 threads), which this run did not
 make. It is the change to judge first on the next routed top.
+
+The same changed script, run on clean-1's slice clock tree database at the slice's
+settings (no wire bound, 8 threads as the stage runs), wrote a global-route database
+byte-identical to clean-1's (MD5 30640e864e7d5473c63d309c74f9defb for both). Putting the
+option into the global-route stage therefore makes the slice's global route run again
+but changes none of its later stages.
