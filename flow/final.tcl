@@ -12,6 +12,26 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
+# Verilog gives nets and instances one name space, and a net that bears the name of an
+# instance makes the netlist unreadable (clean-1's top: the channel plan's buffers and
+# their output nets were both named plan_slice<N>, 667 of them). Rename such nets before
+# any view is written, so that the netlist, the DEF and the parasitics agree.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} { continue }
+  set new "${name}_net"
+  set n 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    incr n
+    set new "${name}_net$n"
+  }
+  $net rename $new
+  incr renamed
+}
+puts "final: nets_renamed $renamed"
+
 # Write the views before extraction, which drops the router's patches
 set build $::env(BUILD_DIR)
 write_db $build/final.odb

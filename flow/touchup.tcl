@@ -7,6 +7,17 @@
 # again.
 source flow/repair.tcl
 open_routed eco
+
+# The SDC's port budgets count from the clock pin nearest the mean register arrival, and
+# open_routed reads the SDC before the parasitics. Read it again on the routed parasitics,
+# and the parasitics after it, as the final stage and sign-off do: on clean-1's top this
+# stage found setup +18.7 ps where sign-off found -2.4 ps on the desc0_ready input path.
+proc time_on_routed {stage} {
+  read_sdc $::env(SDC)
+  read_spef -corner ss $::env(BUILD_DIR)/$stage.spef
+  read_spef -corner ff $::env(BUILD_DIR)/$stage.spef
+}
+time_on_routed eco
 set figures [routed_figures touchup]
 if {[dict get $figures met]} {
   keep_routed touchup eco [dict create router_violations 0 added_cells 0 rerouted_nets 0]
@@ -80,5 +91,49 @@ foreach inst [$block getInsts] {
 # and of every cell within 3 um of them stopped in the router's third pass with a scan
 # flop's pin left without an access point (DRT-1231, slice run route-3).
 set rerouted [unroute_all]
+
+# Where a level asks for a raised layer, every net whose pins span more than 100 um is
+# routed from that layer up. On clean-1's top each pin that sign-off found over the slew
+# limit after this stage sat on a net of 150 to 300 um that the router had run 56 to
+# 218 um on M3 (ring[6], ring[8], the channel plan's per-slice trunks), and the pins'
+# slew had moved by up to 115 ps from this stage's own figure before the route.
+if {[info exists ::env(TOUCHUP_HIGH_LAYER)]} {
+  set units [$block getDbUnitsPerMicron]
+  set long 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
+    if {$span > 100.0} {
+      lappend ::high_nets [$net getName]
+      incr long
+    }
+  }
+  puts "touchup: $long nets over 100 um routed from $::env(TOUCHUP_HIGH_LAYER) up"
+}
 puts "touchup: $rerouted nets to route again"
 route_and_report touchup [dict create added_cells [llength $touched] rerouted_nets $rerouted] $::high_nets
+
+# The stage's figures above were timed with the SDC read on the parasitics before the
+# route; time the routed level again with the SDC read on its own parasitics
+time_on_routed touchup
+routed_figures touchup

@@ -292,3 +292,47 @@ nets by length at global route (gr-wire-1, ``runs/gr-wire-1.rst``) removes such 
 before any route, at the cost of about 1,200 cells; the clean run keeps the flow as it
 is, so that its slice, signed off at the same flow, stays valid.
 
+
+Top: local repair, final views and sign-off (session of 2026-12-22)
+-------------------------------------------------------------------
+
+``make signoff`` in the clean clone (5971c44) continued from the saved routed repair
+database. The local repair stage took about 80 minutes: it sized 16 drivers, put 4
+buffers halfway along trunks, added 75 hold buffers and routed the whole top again with
+0 router violations. Its own timer, with the SDC read before the parasitics, reported
+setup +18.7 ps and hold +0.7 ps at FF. The final stage, which reads the SDC on the
+routed parasitics, reported setup -3.7 ps.
+
+Sign-off of the top (``signoff run signoff/stq_top.toml --record``, run signoff-top-7
+on clean-1): **SIGNOFF FAIL**, 18 checks passed.
+
+- rtl, structure, crossings, equiv, gatesim, power and ir could not run: Yosys stopped
+  on the final netlist (``Failed to detect width for identifier \plan_slice10902``).
+  Verilog gives nets and instances one name space, and the channel plan named each of
+  its buffers and the buffer's output net alike (``-buffer_name plan_slice -net_name
+  plan_slice``): 668 nets bore an instance's name. parasitics failed on the same 668
+  nets (no parasitics matched to them).
+- slack: setup -2.35 ps at SS, ``desc0_ready`` to
+  ``g_egress[0].u_lane.u_main_gate.u_icg/ENA``, 1 of 9,252 endpoints. Hold +1.24 ps.
+- electrical (open): 3 slew pins over 0.32 ns at SS: ``_14414_/Y`` 0.3311 ns (ring[8]
+  into ``u_slice0``), ``plan_slice11428/A`` 0.3247 ns and ``plan_slice11299/A``
+  0.3207 ns.
+
+Read of the cause, on the final DEF: the nets of these pins ran 56 to 218 um on M3
+(net15548: 149 um of M3; ring[6]: 218 um; ring[8]: 56 um of M3 and 181 um above), and
+their slew had moved by 57 to 115 ps from the local repair's own figure before its
+route (``_14414_/Y`` 274 ps, ``plan_slice11299/A`` 206 ps in its last sizing round).
+
+Fix of the netlist names, judged on this run: the final stage now renames a net that
+bears an instance's name before any view is written. Run on clean-1's local repair
+database in a scratch folder, it renamed 668 nets, and ``signoff run --only
+parasitics,electrical,slack,rtl,structure`` on that final database passed rtl,
+structure and parasitics, with slack and electrical as above (setup -2.35 ps; the same
+3 slew pins). The same final stage on the slice renamed 0 nets and wrote the same
+``final.odb`` and ``final.def`` byte for byte.
+
+The local repair stage now also reads the SDC again on the routed parasitics before it
+judges the level, and, where a level raises a layer (the top), routes every net whose
+pins span more than 100 um (571 nets on clean-1's top) from M4 up. On the slice it
+still finds nothing to repair and writes the same ``touchup.odb`` and ``touchup.spef``
+byte for byte. It has not been run on the top: the session's time ran out first.

@@ -39,16 +39,17 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Its last whole run (signoff-top-6 on patch-top-1) is SIGNOFF OPEN on electrical alone, slew on 2 pins; clean-1's top, with the flow's fixes for both pins, was stopped in its local repair stage with 8 slew pins over the limit after its routed repair (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
 
-The slice is signed off on the clean run clean-1. The top is not: its last whole
-sign-off run (patch-top-1) left slew on two pins, which stands in `signoff/pending`
-with its figure. Clean-1's top, which carries the flow's fixes for those two pins, was
-routed and repaired once on its routed database, and was stopped during its local
-repair stage because its third full route would not end before the work had to be
-landed (`runs/clean-1.rst`). After its routed repair the flow's own timer found setup
-+21.4 ps, hold +0.5 ps at FF (under the top's 2 ps floor) and 8 pins over the slew
-limit, on nets of 180 to 300 um.
+The slice is signed off on the clean run clean-1. The top is not. Clean-1's top ran
+through its local repair, final views and sign-off (run signoff-top-7,
+`runs/clean-1.rst`): SIGNOFF FAIL. The final netlist had 668 nets that bore an
+instance's name (the channel plan's buffers), which Yosys refused, so the netlist
+checks could not run; the final stage now renames such nets, and on clean-1's database
+that makes rtl, structure and parasitics pass. What remains is setup -2.35 ps on the
+`desc0_ready` input path and slew on 3 pins (worst 0.3311 ns against 0.32), both in
+`signoff/pending`. The local repair stage now times on the routed parasitics and routes
+nets over 100 um from M4 up, which has not yet run on the top.
 
 Known weaknesses, not yet mended:
 - Global route's estimated parasitics have no coupling, and on clean-1's top they
