@@ -14,8 +14,10 @@ global_connect
 
 # Verilog gives nets and instances one name space, and a net that bears the name of an
 # instance makes the netlist unreadable (clean-1's top: the channel plan's buffers and
-# their output nets were both named plan_slice<N>, 667 of them). Rename such nets before
-# any view is written, so that the netlist, the DEF and the parasitics agree.
+# their output nets were both named plan_slice<N>, 667 of them). The plan now gives its
+# nets names of their own; other stages' buffers may still meet an instance's name, so
+# rename such nets before any view is written, so that the netlist, the DEF and the
+# parasitics agree.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

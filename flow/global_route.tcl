@@ -42,11 +42,16 @@ estimate_parasitics -global_routing
 # Repair with the routed parasitics, setup first with SLVT allowed, then hold. Slew is
 # repaired with a margin, where a level asks for one, because detailed routing
 # lengthens nets (route-2: a buffer into 101 pins ended 8 ps over the limit at FF).
+# A level may also bound the wire length (GR_MAX_WIRE, um): clean-1's routed top had 28
+# slew pins on nets of 177 to 300 um that the slew margin had passed at global route.
+set design_args {}
 if {[info exists ::env(GR_SLEW_MARGIN)]} {
-  repair_design -slew_margin $::env(GR_SLEW_MARGIN)
-} else {
-  repair_design
+  lappend design_args -slew_margin $::env(GR_SLEW_MARGIN)
 }
+if {[info exists ::env(GR_MAX_WIRE)]} {
+  lappend design_args -max_wire_length $::env(GR_MAX_WIRE)
+}
+repair_design {*}$design_args
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells

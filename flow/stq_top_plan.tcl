@@ -135,7 +135,7 @@ proc plan_slice_drivers {clock_nets} {
       set x [expr {$west ? [$box xMin] / double($units) - $::env(PLAN_STRIP_REACH) : [$box xMax] / double($units) + $::env(PLAN_STRIP_REACH)}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       insert_buffer -buffer_cell $::env(PLAN_SLICE_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -location [list $x $y] -buffer_name plan_slice -net_name plan_slice
+        -location [list $x $y] -buffer_name plan_slice -net_name plan_slice_net
       incr buffers
     }
 
@@ -243,11 +243,11 @@ proc plan_crossing_nets {clock_nets} {
     set far_x [expr {$driver_west ? $column_east + $::env(PLAN_STRIP_REACH) : $column_west - $::env(PLAN_STRIP_REACH)}]
     set pins [lmap iterm $far_iterms {plan_sta_pin $iterm}]
     insert_buffer -buffer_cell $::env(PLAN_FAR_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list $far_x $mouth] -buffer_name plan_far -net_name plan_far
+      -location [list $far_x $mouth] -buffer_name plan_far -net_name plan_far_net
     set far_buffer [[[[lindex $far_iterms 0] getNet] getFirstOutput] getInst]
     set input [get_pins [$far_buffer getName]/A]
     insert_buffer -buffer_cell $::env(PLAN_CHANNEL_BUFFER) -net [get_nets -of_objects $input] -load_pins [list $input] \
-      -location [list $near_x $mouth] -buffer_name plan_channel -net_name plan_channel
+      -location [list $near_x $mouth] -buffer_name plan_channel -net_name plan_channel_net
     incr buffered
   }
   close $report
