@@ -142,10 +142,11 @@ their hold figures are not repaired and say little. Area is the outline.
    * - clean-1
      - ``stq_top``
      - a70af6f with clean-1's slice views, continued at 5971c44
-     - routed repair (flow's timer; 8 slew pins over); local repair stopped in its route
-     - +21.4
-     - 0
-     - +0.5
+     - GDS, whole sign-off run signoff-top-7: SIGNOFF FAIL, 18 passed (3 slew pins,
+       netlist checks unable to read the final netlist)
+     - -2.35 (sign-off)
+     - -2.35
+     - +1.24 (sign-off)
      - 0
      - 0 (router)
      - 187.6 x 389.1
@@ -154,6 +155,26 @@ their hold figures are not repaired and say little. Area is the outline.
      - a70af6f's tree database, global-route repair with a 150 um maximum wire length
        (``runs/gr-wire-1.rst``)
      - global route
+     - +4.7
+     - 0
+     - -1.2
+     - 0
+     - not routed
+     - 187.6 x 389.1
+   * - clean-2
+     - ``stq_slice``
+     - 7b3ba03, from an empty build folder on a new machine (``runs/clean-2.rst``)
+     - GDS, whole sign-off run: SIGNOFF PASS, 27 passed, every figure as clean-1's
+     - +15.4 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8
+   * - clean-2
+     - ``stq_top``
+     - 7b3ba03 with clean-2's slice views (``runs/clean-2.rst``)
+     - global route; detailed route running at the session's stop
      - +4.7
      - 0
      - -1.2

@@ -28,20 +28,23 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
-| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1, and again in clean-2); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation (clean-1's slice); 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay (latency-netlist-1: patch-top-1 with route-3) | bench `latency`; clean-1; latency-netlist-1 |
-| slice utilization | 53% | 53.4% (clean-1, final database) | clean-1, 8afd7c0 |
-| slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 | clean-1, 8afd7c0 |
+| slice utilization | 53% | 53.4% (clean-1 and clean-2, final database) | clean-1, 8afd7c0; clean-2, 7b3ba03 |
+| slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 (clean-1 and clean-2) | clean-1, 8afd7c0; clean-2, 7b3ba03 |
 | plain channels between slices | at most 12 um | 6.024, 5.976 and 6.024 um, no rows or cells (floorplan-final-1 on patch-top-1) | floorplan-final-1 |
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`) and again, with the same figures, on a new machine in clean-2 (`runs/clean-2.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
 
-The slice is signed off on the clean run clean-1. The top is not. Clean-1's top ran
+The slice is signed off on the clean runs clean-1 (8afd7c0) and clean-2 (7b3ba03),
+which gave the same figures at every stage. The top is not. Clean-2's top reached
+global route at 7b3ba03 (setup +4.7 ps, no overflow, 150 um wire bound) and was in
+its detailed route when the session stopped (`runs/clean-2.rst`). Clean-1's top ran
 through its local repair, final views and sign-off (run signoff-top-7,
 `runs/clean-1.rst`): SIGNOFF FAIL. The final netlist had 668 nets that bore an
 instance's name (the channel plan's buffers), which Yosys refused, so the netlist
@@ -58,14 +61,19 @@ Known weaknesses, not yet mended:
   buffers such nets by their pins alone, since the nets that it changes have no wires
   (EST-0027), and the next route made one of them worse (418.4 ps against 320).
   A 150 um wire bound at global route (gr-wire-1, `runs/gr-wire-1.rst`) buffers them
-  before any route, and is judged only at global route so far.
+  before any route. It is in the top's flow since 7b3ba03, and clean-2's global route
+  gave gr-wire-1's figures (402 buffers in 221 nets, setup +4.7 ps, no overflow); it
+  has not yet been judged after a detailed route.
 - The stages that judge a routed database read the SDC before the SPEF, so that the
   port budgets count from the clock pin that is nearest the mean arrival on other
   parasitics: on clean-1's routed top the routing session's reference pin sat 33.7 ps
   after the mean, which took that much from every input path (setup -4.3 ps against
   +19.2 ps in a fresh session). Sign-off reads the SDC with its parasitics in force.
-  Reading the SPEF, the SDC and the SPEF again, as the abstract stage does, is the fix;
-  it is not yet in the route, routed repair, local repair and final stages.
+  Reading the SPEF, the SDC and the SPEF again, as the abstract stage does, is the fix.
+  The route and final stages report that way, and the local repair stage (dcf0ea8)
+  judges and repairs that way; the routed repair stage still repairs with the SDC read
+  before the SPEF, and the local repair after it judges its result. The local repair
+  with this change has not yet run on the top.
 - Each routed repair routes the whole level again (about 1.7 to 2.3 hours at the
   top), because rerouting only the changed nets left pins without an access point
   on the slice, and a test at the top found no saving (`runs/clean-1.rst`).
@@ -77,7 +85,11 @@ Known weaknesses, not yet mended:
   against the extraction rules' 0.338 and 0.356, which overstates their drop.
 
 Mended in the flow since patch-top-1 (flow 1dc91dc), and judged on clean-1's routed
-top without a sign-off run:
+top without a sign-off run, unless said otherwise:
+- The channel plan named its buffers and their output nets alike, which gave clean-1's
+  final netlist 668 nets that bore an instance's name. Since 7b3ba03 its nets take a
+  `_net` suffix: clean-2's top at global route has 687 plan nets and no net that
+  bears an instance's name. The final stage still renames any such net as a guard.
 - The tree stage chose the nets for far-register buffers by driver name (`clkbuf_*`
   and `wire*`), which also matched repair's buffers on data nets: 48 of route-top-3's
   56 far buffers stood on data and scan nets. It now takes the timer's clock nets and
