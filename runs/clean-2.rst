@@ -139,6 +139,14 @@ violations and 220 long wires found, 402 buffers in 221 nets, no overflow, setup
 +4.7 ps. The channel plan gave 668 per-slice drivers on 167 nets, sized up 166 trunk
 drivers and put 10 of the 16 crossing nets between mouth buffers, as in clean-1.
 
+Worst paths at global route (stage reports, SS for setup): ``m_axi_awready`` into the
+completion engine's SRAM, +4.7 ps; ``reg_write_data[18]_reg`` to
+``flag_base_high_plus_one[63]_reg``, +6.5 ps; egress lane 3's skid data to
+``scan_out[42]``, +12.0 ps. Hold: -1.2 ps at FF between two post serializer entry
+registers, -2.0 ps at SS from ``scan_in[37]`` into the host slave, both left to the
+routed repair stages as in clean-1. ``report_check_types -max_slew -max_capacitance
+-max_fanout -violators`` printed no violator after the repair.
+
 Net names: the global-route database holds 687 nets named by the plan, all with the
 ``_net`` suffix, and no net that bears an instance's name (30,320 nets, 34,367
 instances, read with a short odb script). Clean-1's final database had 668 such nets.
