@@ -62,11 +62,178 @@ if {[info exists ::env(TOUCHUP_CLOCK_REACH)]} {
   puts "touchup: [llength $resized] leaf balancing buffers sized up"
 }
 
+# Hold buffers on a shared segment ahead of a setup-critical branch
+#
+# Hold repair puts its buffers where they serve every hold-critical sink, which can be
+# ahead of a fork whose other branch is setup-critical: on clean-2's routed top (detailed
+# route stage, setup -29.9 ps) the input desc0_ready passed six hold buffers (about 125 ps at SS) before the OR gate
+# that feeds both egress lane 0's output-valid register and its clock gate's enable,
+# and the gate, whose clock arrives early at the root of its branch, missed setup. For
+# each endpoint that misses setup, this copies the cells from the last hold buffer on
+# its path up to the last fork, feeds the copy from ahead of the hold buffers, and
+# moves the endpoint's branch onto the copy. The hold buffers still serve the other
+# branch. A copy is kept only if the endpoint's setup slack improves and the level's
+# worst hold at SS and FF stays at or above the lower of its value before and the
+# floor; otherwise it is taken out again.
+proc stage_list {pins} {
+  # (instance, input pin, output pin) of each cell that the path passes through
+  set stages {}
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set in [get_full_name [lindex $pins $i]]
+    set out [get_full_name [lindex $pins [expr {$i + 1}]]]
+    set in_inst [file dirname $in]
+    if {[string first / $in] >= 0 && [string first / $out] >= 0 && $in_inst eq [file dirname $out]} {
+      lappend stages [list $in_inst [file tail $in] [file tail $out]]
+      incr i
+    }
+  }
+  return $stages
+}
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc load_count {net} {
+  return [expr {[llength [sink_iterms $net]] + [llength [$net getBTerms]]}]
+}
+proc worst_hold {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+}
+proc endpoint_setup {pin} {
+  set ends [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
+  if {![llength $ends]} {
+    error "bypass: no path to $pin"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+proc bypass_hold_chains {floor} {
+  set block [ord::get_db_block]
+  set kept 0
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    set pins [lmap point [get_property $path_end points] {get_property $point pin}]
+    set endpoint [get_full_name [lindex $pins end]]
+    if {$endpoint in $seen} {
+      continue
+    }
+    lappend seen $endpoint
+    set stages [stage_list $pins]
+    set last_hold -1
+    for {set i 0} {$i < [llength $stages]} {incr i} {
+      if {[string match hold* [lindex $stages $i 0]]} {
+        set last_hold $i
+      }
+    }
+    if {$last_hold < 0} {
+      continue
+    }
+    # the head of the run of single-load buffers that holds the last hold buffer
+    set first $last_hold
+    while {$first > 0} {
+      lassign [lindex $stages [expr {$first - 1}]] name in out
+      set inst [$block findInst $name]
+      if {![string match BUF* [[$inst getMaster] getName]] || [load_count [[$inst findITerm $out] getNet]] != 1} {
+        break
+      }
+      incr first -1
+    }
+    lassign [lindex $stages $first] name in out
+    set head [[[$block findInst $name] findITerm $in] getNet]
+    # the last fork after the hold buffers
+    set fork -1
+    for {set i [expr {$last_hold + 1}]} {$i < [llength $stages]} {incr i} {
+      lassign [lindex $stages $i] name in out
+      if {[load_count [[[$block findInst $name] findITerm $out] getNet]] > 1} {
+        set fork $i
+      }
+    }
+    if {$fork < 0 || $fork - $last_hold > 3} {
+      continue
+    }
+    # the branch's first pin after the fork
+    if {$fork + 1 < [llength $stages]} {
+      lassign [lindex $stages [expr {$fork + 1}]] name in out
+      set branch [[$block findInst $name] findITerm $in]
+    } else {
+      set branch [sta::sta_to_db_pin [get_pins $endpoint]]
+    }
+    set setup_before [endpoint_setup $endpoint]
+    set hold_before [worst_hold]
+    set old_net [$branch getNet]
+    set copies {}
+    set feed $head
+    for {set i [expr {$last_hold + 1}]} {$i <= $fork} {incr i} {
+      lassign [lindex $stages $i] name in out
+      set inst [$block findInst $name]
+      set copy_name "bypass_[llength $copies]_$name"
+      regsub -all {[^A-Za-z0-9_]} $copy_name _ copy_name
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setOrient [$inst getOrient]
+      $copy setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set term [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$term eq $in} {
+          [$copy findITerm $term] connect $feed
+        } elseif {$term eq $out} {
+          set net [odb::dbNet_create $block "${copy_name}_net"]
+          [$copy findITerm $term] connect $net
+          set feed $net
+        } else {
+          [$copy findITerm $term] connect [$iterm getNet]
+        }
+      }
+      lappend copies $copy
+    }
+    $branch disconnect
+    $branch connect $feed
+    set setup_after [endpoint_setup $endpoint]
+    set hold_after [worst_hold]
+    if {$setup_after > $setup_before && $hold_after >= min($hold_before, $floor)} {
+      puts [format "bypass: %s: %d cells copied ahead of a run of %d buffers, setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
+        $endpoint [llength $copies] [expr {$last_hold - $first + 1}] $setup_before $setup_after $hold_before $hold_after]
+      incr kept
+    } else {
+      puts [format "bypass: %s: copy taken out again (setup %.1f to %.1f ps, worst hold %.1f to %.1f ps)" \
+        $endpoint $setup_before $setup_after $hold_before $hold_after]
+      $branch disconnect
+      $branch connect $old_net
+      foreach copy [lreverse $copies] {
+        set nets {}
+        foreach iterm [$copy getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $copy
+        foreach net $nets {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  return $kept
+}
+
 # Repair slew with a margin, so that the next routing pass cannot take a net back over
 # the limit: first by sizing drivers on the routed parasitics, where a level asks for it,
 # then by repair_design; then setup and hold as the eco stage does
 global_route -start_incremental
 set ::high_nets {}
+if {[dict get $figures setup] < 0} {
+  set bypassed [bypass_hold_chains $::env(ROUTED_HOLD_FLOOR)]
+  puts "touchup: $bypassed setup endpoints moved ahead of hold buffers"
+}
 if {[info exists ::env(TOUCHUP_SIZE_ROUNDS)]} {
   set resized [size_for_slew touchup $::env(TOUCHUP_SLEW_MARGIN) $::env(TOUCHUP_SIZE_ROUNDS)]
   puts "touchup: [llength $resized] drivers sized up for slew"
