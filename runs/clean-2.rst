@@ -8,8 +8,9 @@ inputs the next commit could touch; it was started again at 7b3ba03, which bound
 top's global-route wires at 150 um and gives the channel plan's nets names of their own.
 The stages that had run (synthesis to placement repair) read no file that 7b3ba03
 changes, so ``make signoff`` at 7b3ba03 takes their databases as they are. Every later
-stage of both levels ran at 7b3ba03, at the flow's pinned thread counts (8, and 12 for
-the detailed routes).
+stage of both levels up to the top's routed repair ran at 7b3ba03, at the flow's pinned
+thread counts (8, and 12 for the detailed routes and routed repairs); the top's local
+repair runs at a17a90c, which changes only that stage's script.
 
 Slice
 -----
@@ -151,9 +152,86 @@ Net names: the global-route database holds 687 nets named by the plan, all with 
 ``_net`` suffix, and no net that bears an instance's name (30,320 nets, 34,367
 instances, read with a short odb script). Clean-1's final database had 668 such nets.
 
-The top's detailed route started at 19:51 UTC. It takes about 140 minutes at 12
-threads (clean-1: 142), so it had not ended when this record was written, and the
-session's stop ends it. The top's routed stages, its final views and its sign-off are
-therefore not part of clean-2 yet; ``make signoff`` at 7b3ba03 continues from the saved
-global-route database wherever the build folder survives, and rebuilds both levels
-(about 3.5 hours for the slice) where it does not.
+The top's detailed route started at 19:51 UTC and was ended by the session's stop. In
+the next session ``make signoff`` at 7b3ba03 continued from the saved global-route
+database and ran the detailed route again from its start (20:43 UTC): 105 minutes at
+12 threads, 7,864 violations after the first pass, 4 after the sixth and none after
+the stubborn-tile pass.
+
+.. list-table:: Top after detailed route, clean-2 (routing session, SDC read on the extracted SPEF)
+   :header-rows: 1
+
+   * - Figure
+     - Global route (estimate)
+     - Detailed route
+   * - Setup WNS SS (ps)
+     - +4.7
+     - -29.9 (1 endpoint)
+   * - Hold WNS SS / FF (ps)
+     - -2.0 / -1.2
+     - +2.1 / -24.8
+   * - Slew pins over the limit
+     - 0
+     - 11 (one net, worst 323.5 ps against 320)
+   * - Router violations
+     -
+     - 0
+
+**Slew.** The wire bound at global route did what it was put in for: clean-1's
+detailed route left 28 slew pins, up to 411.9 ps, on the channel plan's trunks, the
+ring's inputs to ``u_slice0`` and host-slave input buffers; clean-2's leaves 11 pins
+of one net (``_177xx_/C``, 320.2 to 323.5 ps), all about 50 um from their driver.
+
+**Setup.** The one failing endpoint is again the input ``desc0_ready`` into egress lane
+0's clock gate (``g_egress[0].u_lane.u_main_gate.u_icg/ENA``). The input passes seven
+single-load buffers, six of them hold buffers (about 125 ps at SS), before the OR gate
+that feeds both the lane's output-valid register, which needs them for hold, and the
+clock gate's enable, which does not. The gate's clock arrives early, at the root of
+its own branch: 250.7 ps against the 526 ps of the pin that the input budget counts
+from, so the path has about 200 ps. At global route the same path had +34.7 ps; the
+gate's clock arrival fell from 316.8 to 250.7 ps on the routed parasitics.
+
+**Late leaves.** The routed repair stage's retap found three leaves whose registers
+have no buffer of their own more than 40 ps after the mean ``core_clk`` arrival at SS
+(492.1 ps): the host slave's data registers ``w_in_data[55]`` to ``[70]`` at 57.1 to
+57.8 ps, over the 55.6 ps that sign-off gives port registers (route-top-3 missed that
+check on the same registers at 58.1 ps), the skid FIFO 1 pointers at 60.9 ps and egress
+lane 2's skid data at 43.6 ps.
+
+**Fixes in the local repair stage** (fe1a3e0 and a17a90c), which runs after the routed
+repair and routes the level again:
+
+- for each endpoint that misses setup, the cells after the last hold buffer up to the
+  last fork are copied onto a feed from ahead of the hold buffers, and the endpoint's
+  branch moves onto the copy; the copy is kept only if the endpoint gains setup and the
+  level's worst hold does not fall below the lower of its value before and the floor;
+- for each leaf with a register more than 40 ps after the mean, balance buffers whose
+  input net has no other load are taken out of the leaf's chain until its latest
+  register is predicted within 40 ps, and none that would bring its earliest register
+  more than 40 ps before the mean.
+
+A scratch run of the local repair stage, up to its reroute, on the detailed route's
+database (2 threads, outside the flow's stamps) copied one OR2 (the gate's endpoint
+from -29.9 to +124.4 ps, before any wire on the new net), took one balance buffer out
+of each of the three leaves (host-slave data registers predicted about 36 ps after
+the mean), and ended at setup +17.1 ps, hold +4.0 ps and no slew pin. A second run
+with the keep condition forced false took the copy out again and gave back the
+database's instance and net counts (34,367 and 30,320). The slice's local repair at
+a17a90c still finds nothing to repair and writes the same ``touchup.odb``,
+``touchup.spef`` and stage report byte for byte (checked by checksum in the clean
+clone).
+
+The routed repair stage (7b3ba03's flow, SDC read before the SPEF) judged the routed
+top at setup -1.8 ps, hold -24.8 ps and 11 slew pins; it buffered the one slew net,
+sized one driver for setup, put in 83 hold buffers and routed all 30,284 signal nets
+again: 118 minutes at 12 threads, no router violation. Its own report after the route:
+setup +3.9 ps, hold +6.1 ps at SS and +1.6 ps at FF (under the top's 2 ps floor), no
+slew pin, 28,734 cells.
+
+The local repair stage (a17a90c; the clean clone was brought to that commit during the
+routed repair, whose inputs it does not change) read the SDC on the routed parasitics:
+setup -24.5 ps (again ``desc0_ready`` into egress lane 0's clock gate), hold +1.6 ps,
+no slew pin. It took one balance buffer out of each of the same three late leaves
+(host-slave data registers 60.4 to 61.0 ps after the mean of 492.4 ps), copied the
+same OR2 ahead of the hold buffers (that endpoint -24.5 to +131.3 ps before the
+reroute), and routed the level again.

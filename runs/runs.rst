@@ -173,11 +173,11 @@ their hold figures are not repaired and say little. Area is the outline.
      - 146.9 x 91.8
    * - clean-2
      - ``stq_top``
-     - 7b3ba03 with clean-2's slice views (``runs/clean-2.rst``)
-     - global route; detailed route running at the session's stop
-     - +4.7
+     - 7b3ba03 with clean-2's slice views to the routed repair, a17a90c from the local repair on (``runs/clean-2.rst``)
+     - routed repair; local repair routing at the landing
+     - -24.5 (routed repair's database, SDC on the routed parasitics)
+     - -24.5
+     - +1.6
      - 0
-     - -1.2
-     - 0
-     - not routed
+     - 0 (router)
      - 187.6 x 389.1

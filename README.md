@@ -28,7 +28,7 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off; clean-2's top -24.5 ps after its routed repair on the routed parasitics, local repair with the fixes of fe1a3e0 and a17a90c in its reroute at the landing); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
 | hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1, and again in clean-2); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
@@ -39,31 +39,49 @@ The specification is in `doc/specification.rst`, every port and register in
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
 | static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`) and again, with the same figures, on a new machine in clean-2 (`runs/clean-2.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`) and again, with the same figures, on a new machine in clean-2 (`runs/clean-2.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`); clean-2's top had not reached sign-off at the landing (`runs/clean-2.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; clean-2, 7b3ba03 and a17a90c; `signoff/pending` |
 
 The slice is signed off on the clean runs clean-1 (8afd7c0) and clean-2 (7b3ba03),
-which gave the same figures at every stage. The top is not. Clean-2's top reached
-global route at 7b3ba03 (setup +4.7 ps, no overflow, 150 um wire bound) and was in
-its detailed route when the session stopped (`runs/clean-2.rst`). Clean-1's top ran
-through its local repair, final views and sign-off (run signoff-top-7,
-`runs/clean-1.rst`): SIGNOFF FAIL. The final netlist had 668 nets that bore an
-instance's name (the channel plan's buffers), which Yosys refused, so the netlist
-checks could not run; the final stage now renames such nets, and on clean-1's database
-that makes rtl, structure and parasitics pass. What remains is setup -2.35 ps on the
-`desc0_ready` input path and slew on 3 pins (worst 0.3311 ns against 0.32), both in
-`signoff/pending`. The local repair stage now times on the routed parasitics and routes
-nets over 100 um from M4 up, which has not yet run on the top.
+which gave the same figures at every stage. The top is not. Clean-2's top
+(`runs/clean-2.rst`) ran through global route, detailed route (105 min) and the routed
+repair (118 min) at 7b3ba03:
+- The 150 um wire bound at global route removed clean-1's long-net slew pins: the
+  detailed route left 11 pins of one net at most 323.5 ps against 320 (clean-1: 28
+  pins, up to 411.9 ps), and the routed repair left none by the flow's own timer.
+- Setup missed again on `desc0_ready` into egress lane 0's clock gate: -29.9 ps after
+  detailed route, -24.5 ps after the routed repair (SDC read on the routed
+  parasitics). The input passes six hold buffers that serve the other branch of the
+  OR gate that feeds the gate's enable.
+- The routed repair's retap found the host slave's data registers 57 to 61 ps after the
+  mean `core_clk` arrival, over the 55.6 ps that sign-off gives port registers.
+
+The local repair stage now copies such a gate ahead of the hold buffers (fe1a3e0) and
+takes balance buffers out of leaves left more than 40 ps late (a17a90c). On clean-2's
+routed repair database it did both (the endpoint at +131.3 ps before its reroute, the
+three late leaves about 22 ps earlier each) and was routing the top again when this
+session's work was landed; the final stage, the views and the top's sign-off follow.
+Clean-1's top (run signoff-top-7, `runs/clean-1.rst`) is SIGNOFF FAIL on setup
+-2.35 ps and 3 slew pins; both rows stand in `signoff/pending` until a sign-off run
+judges clean-2's top.
 
 Known weaknesses, not yet mended:
 - Global route's estimated parasitics have no coupling, and on clean-1's top they
-  missed the slew of nets of 180 to 300 um by more than the 10% margin (28 pins over
-  the limit after detailed route, none at global route). The routed repair then
-  buffers such nets by their pins alone, since the nets that it changes have no wires
-  (EST-0027), and the next route made one of them worse (418.4 ps against 320).
-  A 150 um wire bound at global route (gr-wire-1, `runs/gr-wire-1.rst`) buffers them
-  before any route. It is in the top's flow since 7b3ba03, and clean-2's global route
-  gave gr-wire-1's figures (402 buffers in 221 nets, setup +4.7 ps, no overflow); it
-  has not yet been judged after a detailed route.
+  missed the slew of nets of 180 to 300 um by more than the 10% margin. The 150 um
+  wire bound at global route (since 7b3ba03) buffers such nets before any route; on
+  clean-2 the detailed route left 11 pins of one net up to 3.5 ps over the limit,
+  which the routed repair mended. The routed repair still buffers a net that it
+  changes by its pins alone (EST-0027).
+- Hold repair puts its buffers where they serve every hold-critical sink, which can be
+  ahead of a fork whose other branch is setup-critical (clean-2: six hold buffers on
+  `desc0_ready` ahead of the OR gate that feeds egress lane 0's clock gate). The local
+  repair copies the cells after the last hold buffer up to the fork for each endpoint
+  that misses setup, judged before its reroute with no wire on the new net; it has
+  not yet been judged by sign-off.
+- The tree stage balances leaves on estimated parasitics, and the route can leave a
+  leaf more than 55.6 ps late (clean-2: the host slave's data registers, 57 to 61 ps).
+  The local repair takes balance buffers out of such a leaf by their predicted delay;
+  not yet judged by sign-off. It runs only when the level misses setup, hold or slew,
+  since the stage keeps a database that meets those as it is.
 - The stages that judge a routed database read the SDC before the SPEF, so that the
   port budgets count from the clock pin that is nearest the mean arrival on other
   parasitics: on clean-1's routed top the routing session's reference pin sat 33.7 ps
@@ -72,10 +90,11 @@ Known weaknesses, not yet mended:
   Reading the SPEF, the SDC and the SPEF again, as the abstract stage does, is the fix.
   The route and final stages report that way, and the local repair stage (dcf0ea8)
   judges and repairs that way; the routed repair stage still repairs with the SDC read
-  before the SPEF, and the local repair after it judges its result. The local repair
-  with this change has not yet run on the top.
+  before the SPEF, and the local repair after it judges its result: on clean-2's top
+  the routed repair saw setup -1.8 ps where the local repair, reading the SDC on the
+  routed parasitics, saw -24.5 ps.
 - Each routed repair routes the whole level again (about 1.7 to 2.3 hours at the
-  top), because rerouting only the changed nets left pins without an access point
+  top; clean-2: 118 min for the routed repair), because rerouting only the changed nets left pins without an access point
   on the slice, and a test at the top found no saving (`runs/clean-1.rst`).
 - Sign-off's IR runs take the SRAM power from the kit's models, and the specification
   asks that each SRAM carry at least its figure from the memories table. The sign-off
