@@ -235,3 +235,34 @@ no slew pin. It took one balance buffer out of each of the same three late leave
 (host-slave data registers 60.4 to 61.0 ps after the mean of 492.4 ps), copied the
 same OR2 ahead of the hold buffers (that endpoint -24.5 to +131.3 ps before the
 reroute), and routed the level again.
+
+The local repair took 103 minutes at 12 threads (6,183 s), put in 13 hold buffers
+before its route, routed 30,365 nets again (688 of them, over 100 um, from M4 up) and
+ended with no router violation. Its figures on its own extracted SPEF:
+
+.. list-table:: Top after the local repair, clean-2 (flow's timer on the extracted SPEF)
+   :header-rows: 1
+
+   * - Figure
+     - Stage report
+     - SDC read again on the routed parasitics
+   * - Setup WNS SS (ps)
+     - +13.4
+     - +12.4
+   * - Hold WNS SS / FF (ps)
+     - +12.4 / +2.9
+     - +2.9 (worse corner)
+   * - Slew pins over the limit
+     - 0
+     - 0
+   * - Cells
+     - 28,745
+     -
+   * - Router violations
+     - 0
+     -
+
+The final stage started at 02:09 UTC. The session's work was landed before the final
+stage, the GDS, the views and the top's sign-off had run, so the skew of the port
+registers after this route and the sign-off figures are not yet known; ``make
+signoff`` at a17a90c or later continues from the saved ``touchup.odb``.

@@ -174,10 +174,10 @@ their hold figures are not repaired and say little. Area is the outline.
    * - clean-2
      - ``stq_top``
      - 7b3ba03 with clean-2's slice views to the routed repair, a17a90c from the local repair on (``runs/clean-2.rst``)
-     - routed repair; local repair routing at the landing
-     - -24.5 (routed repair's database, SDC on the routed parasitics)
-     - -24.5
-     - +1.6
+     - local repair (routed, not yet through final and sign-off)
+     - +12.4 (SDC on the routed parasitics)
+     - 0
+     - +2.9
      - 0
      - 0 (router)
      - 187.6 x 389.1

@@ -28,7 +28,7 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off; clean-2's top -24.5 ps after its routed repair on the routed parasitics, local repair with the fixes of fe1a3e0 and a17a90c in its reroute at the landing); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off; clean-2's top -24.5 ps after its routed repair on the routed parasitics, +12.4 ps after its local repair (fe1a3e0, a17a90c) by the flow's timer, not yet signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
 | hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1, and again in clean-2); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
@@ -58,8 +58,10 @@ repair (118 min) at 7b3ba03:
 The local repair stage now copies such a gate ahead of the hold buffers (fe1a3e0) and
 takes balance buffers out of leaves left more than 40 ps late (a17a90c). On clean-2's
 routed repair database it did both (the endpoint at +131.3 ps before its reroute, the
-three late leaves about 22 ps earlier each) and was routing the top again when this
-session's work was landed; the final stage, the views and the top's sign-off follow.
+three late leaves about 22 ps earlier each) and routed the top again in 103 minutes:
+setup +12.4 ps and hold +2.9 ps at FF on its extracted SPEF with the SDC read on it,
+no slew pin, no router violation. The final stage, the GDS, the views and the top's
+sign-off had not run when this session's work was landed.
 Clean-1's top (run signoff-top-7, `runs/clean-1.rst`) is SIGNOFF FAIL on setup
 -2.35 ps and 3 slew pins; both rows stand in `signoff/pending` until a sign-off run
 judges clean-2's top.
