@@ -169,6 +169,22 @@ proc bypass_hold_chains {floor} {
     set old_net [$branch getNet]
     set copies {}
     set feed $head
+    # A port keeps a buffer between it and any logic (sign-off's port buffers): a feed
+    # from the port's own net goes through a copy of the run's first buffer, beside it
+    if {[$head getBTerms] ne ""} {
+      set inst [$block findInst [lindex $stages $first 0]]
+      set copy_name "bypass_port_[lindex $stages $first 0]"
+      regsub -all {[^A-Za-z0-9_]} $copy_name _ copy_name
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setOrient [$inst getOrient]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm [lindex $stages $first 1]] connect $head
+      set feed [odb::dbNet_create $block "${copy_name}_net"]
+      [$copy findITerm [lindex $stages $first 2]] connect $feed
+      lappend copies $copy
+    }
     for {set i [expr {$last_hold + 1}]} {$i <= $fork} {incr i} {
       lassign [lindex $stages $i] name in out
       set inst [$block findInst $name]

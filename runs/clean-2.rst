@@ -262,7 +262,30 @@ ended with no router violation. Its figures on its own extracted SPEF:
      - 0
      -
 
-The final stage started at 02:09 UTC. The session's work was landed before the final
-stage, the GDS, the views and the top's sign-off had run, so the skew of the port
-registers after this route and the sign-off figures are not yet known; ``make
-signoff`` at a17a90c or later continues from the saved ``touchup.odb``.
+The final stage, at 02:09 UTC, reported setup +12.4 ps and hold +2.9 ps at FF on the
+routed parasitics. ``make signoff`` wrote the GDS and the views of both levels and was
+then stopped as it began the slice's sign-off run again (that run had passed on the
+same slice database at 7b3ba03); the top's sign-off was run by hand with the same
+command, ``signoff run signoff/stq_top.toml --record``, in the clean clone at a17a90c.
+
+Run signoff-top-8 (clean-2's top): **SIGNOFF FAIL**, 25 checks passed, among them
+clocks (port-register skew), ir (1.53%, 10.7 mV), power (27.23 mW), gatesim, equiv,
+structure, crossings, drc and lvs; the latency figure is 11 cycles.
+
+- slack: every item passes: setup +13.4 ps at SS (func), hold +2.9 ps at FF, 19,986
+  timed endpoints. The check fails only because the pending row ``stq_top:slack`` has
+  nothing left to fail under it, and the row is now removed.
+- electrical (open): the slew, capacitance and fanout items pass; port_buffers fails on
+  ``desc0_ready``, which meets logic with no buffer between. That is the local repair's
+  own copy of the OR gate, which it fed from the port's net. The local repair now puts
+  a copy of the run's first buffer between the port and such a copy (a scratch run on
+  the detailed route's database: the port drives two BUFx2, the gate's endpoint at
+  +105.1 ps before the reroute, level setup +17.1 ps); the top has not been routed
+  again with it.
+- levels: no run of the slice had judged this slice GDS, because the stopped slice
+  run had emptied its folder; the slice's sign-off was started again after this.
+
+The project's checks on the final databases, run by hand beside the sign-off run:
+latency on the final netlists (zero-delay) PASS, 11 cycles; SLVT share PASS; scan shift
+through every chain of both levels PASS; floorplan figures of both final databases
+PASS. Flat timing, IR per instance and power per instance did not run.

@@ -174,10 +174,10 @@ their hold figures are not repaired and say little. Area is the outline.
    * - clean-2
      - ``stq_top``
      - 7b3ba03 with clean-2's slice views to the routed repair, a17a90c from the local repair on (``runs/clean-2.rst``)
-     - local repair (routed, not yet through final and sign-off)
-     - +12.4 (SDC on the routed parasitics)
+     - GDS, whole sign-off run signoff-top-8: SIGNOFF FAIL, 25 passed; electrical (one port without a buffer) and levels fail
+     - +13.4 (sign-off)
      - 0
-     - +2.9
+     - +2.9 (sign-off)
      - 0
      - 0 (router)
      - 187.6 x 389.1

@@ -28,8 +28,8 @@ The specification is in `doc/specification.rst`, every port and register in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off; clean-2's top -24.5 ps after its routed repair on the routed parasitics, +12.4 ps after its local repair (fe1a3e0, a17a90c) by the flow's timer, not yet signed off); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
-| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1, and again in clean-2); top: +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice: +15.4 ps (sign-off, clean-1, and again in clean-2); top: +17.0 ps (sign-off, signoff-top-6 on patch-top-1; clean-1's top +21.4 ps by the flow's timer after its routed repair, not signed off; clean-2's top +13.4 ps in sign-off run signoff-top-8, whose slack check passes every item); flat timing across both levels: +14.8 ps (patch-top-1 with signoff-top-4's parasitics) | clean-1, 8afd7c0; patch-top-1, 51a4436 with RTL 33db1a4 |
+| hold | at SS and FF | slice: +7.4 ps at FF (sign-off, clean-1, and again in clean-2); top: +2.9 ps at FF (sign-off, signoff-top-8 on clean-2 at a17a90c); earlier +0.4 ps at FF (sign-off, signoff-top-6; clean-1's top +0.5 ps by the flow's timer after its routed repair, under its 2 ps floor); flat timing (patch-top-1, signoff-top-4's parasitics): +0.4 ps (func FF), +4.6 ps (scan FF), +6.2 ps (func SS) | clean-1, 8afd7c0; patch-top-1, 51a4436 |
 | doorbells per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | descriptors per cycle | 4.0 | 4.000 | bench `workload`, 290dae8 |
 | doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation (clean-1's slice); 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay (latency-netlist-1: patch-top-1 with route-3) | bench `latency`; clean-1; latency-netlist-1 |
@@ -37,9 +37,9 @@ The specification is in `doc/specification.rst`, every port and register in
 | slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 (clean-1 and clean-2) | clean-1, 8afd7c0; clean-2, 7b3ba03 |
 | plain channels between slices | at most 12 um | 6.024, 5.976 and 6.024 um, no rows or cells (floorplan-final-1 on patch-top-1) | floorplan-final-1 |
 | SLVT share | at most 32% per level | 0% in the slice (clean-1) and the top (patch-top-1) | clean-1; patch-top-1 |
-| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
+| static IR drop | at most 3% of 0.7 V per rail at 1.25 times the peak power | sign-off: clean-2's top 1.53% (10.7 mV, signoff-top-8 with the SRAMs topped up); top 1.60% (VSS) and 1.52% (VDD) against its 1.9% share (signoff-top-6 on patch-top-1; route-top-3: 2.07%); slice 0.308% (VSS) and 0.236% (VDD) against its 0.5% share, fed at the top's M7 crossings (route-3), 0.310% with the pool SRAMs topped up to the specification's power; the two levels sum to 1.91%. The project's check at 1.25 times the power, with the SRAMs topped up: every slice copy within 11.2 mV and the top's grid 13.5 mV (VDD) and 14.5 mV (VSS), against 21.0 (`runs/ir-trace-1.rst`) | patch-top-1, 51a4436; route-3, 6b8d90d |
 | power at the peak workload | (for IR) | slice 17.96 mW with the pool SRAMs topped up to the specification's figure (clean-1; 15.54 mW without, route-3); per instance, from both final netlists: slices 15.45 to 15.74 mW, top's own cells 16.97 mW, 84.74 mW in all (power-1 on patch-top-1 and route-3) | clean-1, 8afd7c0; power-1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`) and again, with the same figures, on a new machine in clean-2 (`runs/clean-2.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`); clean-2's top had not reached sign-off at the landing (`runs/clean-2.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; clean-2, 7b3ba03 and a17a90c; `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks passed, built from an empty folder in clean run clean-1 (`runs/clean-1.rst`) and again, with the same figures, on a new machine in clean-2 (`runs/clean-2.rst`), figures in `runs/signoff.csv`; top: not signed off. Clean-1's top (signoff-top-7) is SIGNOFF FAIL: setup -2.35 ps, 3 slew pins, and netlist checks that could not read its final netlist, whose naming fault is mended in the final stage (`runs/clean-1.rst`); clean-2's top (signoff-top-8, a17a90c) is SIGNOFF FAIL with 25 checks passed: slack passes every item, electrical is open on one port without a buffer (desc0_ready, made by the local repair's copy, now mended in the flow but not yet routed), and levels found no slice run on the slice GDS, whose run folder a stopped run had emptied (`runs/clean-2.rst`) | clean-1, 8afd7c0; patch-top-1, 51a4436; clean-2, 7b3ba03 and a17a90c; `signoff/pending` |
 
 The slice is signed off on the clean runs clean-1 (8afd7c0) and clean-2 (7b3ba03),
 which gave the same figures at every stage. The top is not. Clean-2's top
@@ -56,15 +56,20 @@ repair (118 min) at 7b3ba03:
   mean `core_clk` arrival, over the 55.6 ps that sign-off gives port registers.
 
 The local repair stage now copies such a gate ahead of the hold buffers (fe1a3e0) and
-takes balance buffers out of leaves left more than 40 ps late (a17a90c). On clean-2's
-routed repair database it did both (the endpoint at +131.3 ps before its reroute, the
-three late leaves about 22 ps earlier each) and routed the top again in 103 minutes:
-setup +12.4 ps and hold +2.9 ps at FF on its extracted SPEF with the SDC read on it,
-no slew pin, no router violation. The final stage, the GDS, the views and the top's
-sign-off had not run when this session's work was landed.
-Clean-1's top (run signoff-top-7, `runs/clean-1.rst`) is SIGNOFF FAIL on setup
--2.35 ps and 3 slew pins; both rows stand in `signoff/pending` until a sign-off run
-judges clean-2's top.
+takes balance buffers out of leaves left more than 40 ps late (a17a90c). On clean-2 it
+did both and routed the top again (103 min). Sign-off of that top (run signoff-top-8)
+is SIGNOFF FAIL with 25 checks passed, among them slack (setup +13.4 ps at SS, hold
++2.9 ps at FF), clocks, ir (1.53%), gatesim, equiv, drc and lvs. Two checks fail:
+- electrical: the copy of the OR gate hangs on the `desc0_ready` port's net with no
+  buffer between (port_buffers), the one row left in `signoff/pending`. The local
+  repair now buffers such a feed; the top has not been routed again with it.
+- levels: no slice run had judged the slice GDS, because the slice's run folder was
+  emptied by a run that was stopped; the slice's own sign-off passed on the same
+  database at 7b3ba03.
+
+The project's checks on clean-2's final databases: latency on the final netlists 11
+cycles (zero-delay), SLVT, scan shift and floorplan figures PASS; flat timing and IR
+and power per instance not yet run.
 
 Known weaknesses, not yet mended:
 - Global route's estimated parasitics have no coupling, and on clean-1's top they
