@@ -113,6 +113,18 @@ proc endpoint_setup {pin} {
   }
   return [get_property [lindex $ends 0] slack]
 }
+# A new instance of the same cell at the same place, named from a prefix and the
+# original's name
+proc copy_instance {inst prefix} {
+  set name "${prefix}_[$inst getName]"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setOrient [$inst getOrient]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
 proc bypass_hold_chains {floor} {
   set block [ord::get_db_block]
   set kept 0
@@ -172,14 +184,8 @@ proc bypass_hold_chains {floor} {
     # A port keeps a buffer between it and any logic (sign-off's port buffers): a feed
     # from the port's own net goes through a copy of the run's first buffer, beside it
     if {[$head getBTerms] ne ""} {
-      set inst [$block findInst [lindex $stages $first 0]]
-      set copy_name "bypass_port_[lindex $stages $first 0]"
-      regsub -all {[^A-Za-z0-9_]} $copy_name _ copy_name
-      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
-      lassign [$inst getLocation] x y
-      $copy setLocation $x $y
-      $copy setOrient [$inst getOrient]
-      $copy setPlacementStatus PLACED
+      set copy [copy_instance [$block findInst [lindex $stages $first 0]] bypass_port]
+      set copy_name [$copy getName]
       [$copy findITerm [lindex $stages $first 1]] connect $head
       set feed [odb::dbNet_create $block "${copy_name}_net"]
       [$copy findITerm [lindex $stages $first 2]] connect $feed
@@ -188,13 +194,8 @@ proc bypass_hold_chains {floor} {
     for {set i [expr {$last_hold + 1}]} {$i <= $fork} {incr i} {
       lassign [lindex $stages $i] name in out
       set inst [$block findInst $name]
-      set copy_name "bypass_[llength $copies]_$name"
-      regsub -all {[^A-Za-z0-9_]} $copy_name _ copy_name
-      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
-      lassign [$inst getLocation] x y
-      $copy setLocation $x $y
-      $copy setOrient [$inst getOrient]
-      $copy setPlacementStatus PLACED
+      set copy [copy_instance $inst "bypass_[llength $copies]"]
+      set copy_name [$copy getName]
       foreach iterm [$inst getITerms] {
         set term [[$iterm getMTerm] getName]
         if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
