@@ -280,8 +280,9 @@ structure, crossings, drc and lvs; the latency figure is 11 cycles.
   own copy of the OR gate, which it fed from the port's net. The local repair now puts
   a copy of the run's first buffer between the port and such a copy (a scratch run on
   the detailed route's database: the port drives two BUFx2, the gate's endpoint at
-  +105.1 ps before the reroute, level setup +17.1 ps); the top has not been routed
-  again with it.
+  +105.1 ps before the reroute, level setup +17.1 ps; with the keep condition forced false
+  both copies came out again, leaving 34,367 instances and 30,320 nets as before); the
+  top has not been routed again with it.
 - levels: no run of the slice had judged this slice GDS, because the stopped slice
   run had emptied its folder; the slice's sign-off was started again after this.
 
