@@ -162,7 +162,8 @@ way, and its findings are added from row 17 on.
        grid (221 crossings a rail in ``signoff/stq_slice.sources.toml``). With them and
        M5 pairs 2.7 um apart the slice drops 0.308% (route-2, sign-off's IR check
        alone), against 0.554% in route-1 fed over whole M6 straps. The top drops
-       1.80% (route-top-1), 2.11% in all against 2.4%. Per-instance IR has not run.
+       1.80% (route-top-1), 2.11% in all against 2.4%. Per-instance IR: see the status
+       on the clean run below.
    * - 15
      - The plan's forward registers hold the counter word as the compare stage
        computed it. Fill the parking buffer with early doorbells of other streams, set
@@ -205,11 +206,12 @@ counter loop at SS (about 240 ps of SRAM output and 450 ps of logic against abou
 Status on the clean run
 -----------------------
 
-Clean run clean-1 had signed off the slice, and had routed the top and repaired it once
-on its routed database without signing it off, when this status was written. The
-table gives, for each row's tests, what has run on clean-1's RTL and netlists.
+Clean run clean-2 signed off both levels (``runs/clean-2.rst``: SIGNOFF PASS at
+``stq_slice`` in run signoff-slice-10 and at ``stq_top`` in run signoff-top-10, with
+every check of ``make checks`` passing in the same ``make signoff``). The table gives,
+for each row's tests, what ran on clean-2's RTL and netlists.
 
-.. list-table:: Tests of the findings on clean-1
+.. list-table:: Tests of the findings on clean-2
    :header-rows: 1
    :widths: 14 86
 
@@ -217,20 +219,24 @@ table gives, for each row's tests, what has run on clean-1's RTL and netlists.
      - Status
    * - 1, 2, 3, 4, 5, 7, 9, 10, 11, 12, 13, 16 (bench runs)
      - Every bench run named (``overflow``, ``post_race``, ``core_reset``, ``ring``,
-       ``parking``, ``errors``, ``backpressure``) passed in the slice's sign-off run
-       on the RTL and on the slice's synthesized and final netlists. The same runs on
-       the top's final netlist have not run on clean-1.
+       ``parking``, ``errors``, ``backpressure``) passed in both sign-off runs: on the
+       RTL, and in gate simulation of each level's synthesized and final netlists. In
+       the top's gate simulation the slices run as RTL; the top's final netlist with
+       the slice's final netlist in all four places ran only the ``latency`` run
+       (``make check-netlist-latency``, 11 cycles) and the ``workload`` run of the
+       power check.
    * - 4 (crossing check)
-     - Passed in the slice's sign-off run. The top's has not run on clean-1.
+     - Passed in both sign-off runs.
    * - 5 (four-state reset simulation)
-     - Passed at e9a6d57 (``make check-xstate``). It reads the RTL only.
+     - Passed in clean-2's ``make checks`` (``make check-xstate``). It reads the RTL
+       only.
    * - 6, 14 (IR)
-     - Sign-off's IR check passed on the slice (0.319% against 0.5%, sources at the
-       crossings). The per-instance report at 1.25 times has not run on clean-1. Its
-       last run, ir-trace-1 on patch-top-1 and route-3, passed.
+     - Sign-off's IR check passed on the slice (0.319%, sources at the crossings) and
+       on the top (1.59%). The per-instance report at 1.25 times passed: slice copies
+       at most 10.84 mV and the top's own grid 14.01 mV against 21.0 mV.
    * - 8 (floorplan)
-     - The floorplan check passed on clean-1's final slice database (outline 1.6000,
-       utilization 53.4%).
+     - The floorplan check passed on clean-2's final databases of both levels
+       (outline 1.6000, utilization 53.4%, channels of at most 6.024 um).
    * - 1, 11, 15, 16 (``make model``)
      - Every run gave its expected result in run model-2. The models read no RTL or
        netlist. Run ``plan_as_written`` first failed there, because its parallel

@@ -18,7 +18,7 @@ Both clocks must run while their reset pin is low, because the reset synchronize
 and every flop behind them are synchronous.
 
 The block's Liberty views count the clock insertion from its clock pins, so the chip's
-tree must balance the pins against that figure. The port registers lie within 44 ps
+tree must balance the pins against that figure. The port registers lie within 52 ps
 of the mean register arrival at SS, which the port budgets count from.
 
 .. list-table:: Clock insertion from the pins to the mean register (ps)
@@ -30,29 +30,30 @@ of the mean register arrival at SS, which the port budgets count from.
      - FF
      - Port-register skew, SS
    * - ``stq_top``, ``core_clk``
-     - 468.8
-     - 356.4
-     - 291.2
-     - 43.8 (at most 55.6)
+     - 469.1
+     - 357.1
+     - 292.1
+     - 51.1 (at most 55.6)
    * - ``stq_top``, ``ring_clk``
-     - 195.9
-     - 150.8
-     - 125.5
-     - 51.6 (at most 200)
+     - 193.0
+     - 147.7
+     - 122.2
+     - 43.7 (at most 200)
    * - ``stq_slice``, ``core_clk``
-     - 261.7
+     - 260.8
      -
      -
-     -
+     - 18.6 (at most 55.6)
    * - ``stq_slice``, ``ring_clk``
-     - 52.1
+     - 52.0
      -
      -
      -
 
-The top's figures come from run views-1 (top of patch-top-1) and the skew from
-sign-off run signoff-top-6 on the same layout. The slice's come from its abstract
-(route-3), which writes SS only.
+The top's insertion figures come from the views of clean run clean-2 (its timing view
+of each corner, written in a session of its own) and the skew from its sign-off run
+signoff-top-10; the slice's come from clean-2's slice abstract, which gives SS only,
+and its sign-off run (``runs/clean-2.rst``).
 
 Resets
 ------
@@ -243,7 +244,10 @@ view cut short and an abstract cut short, and fails unless each one is caught.
 
 Run views-1 (slice of route-3, top of patch-top-1) wrote all 22 views, each was read
 back without a warning, and the fault target caught all four bad inputs. Each level's
-SPEF matched its final stage's SPEF past the header.
+SPEF matched its final stage's SPEF past the header. Clean run clean-2's ``make
+signoff`` wrote the views again from its final databases, and read the Liberty views
+(1,268 pins on the top's cell at each corner) and the abstracts back without an
+error.
 
 Pin order
 ~~~~~~~~~
@@ -262,7 +266,8 @@ holds no RTL of the design. It is zero-delay and not back-annotated: cells take 
 function from the kit's Liberty, the clock gates a latch model of the kit's ICG, and
 the SRAMs the project's models. It passes on one ``FIGURE latency_cycles`` line of at
 most 12 and ``BENCH PASS``. Run latency-netlist-1 (slice of route-3, top of
-patch-top-1) printed 11 cycles. Its fault target ties the D pin of one descriptor
+patch-top-1) printed 11 cycles, and the same check in clean run clean-2's ``make
+signoff`` (both levels' final netlists, built with Verilator) printed 11 cycles. Its fault target ties the D pin of one descriptor
 flop in a copy of the slice netlist, and the bench's failure was caught.
 
 Placement
@@ -292,11 +297,14 @@ IR per instance
 
 ``make check-ir-instances`` gives the static drop of each slice copy and of the top's
 own grid at 1.25 times the peak workload power, against 21.0 mV per rail, and
-``make ir-maps`` draws one picture per rail for the top and for each copy. The model,
-the hand-checked strap case and the figures of run ir-trace-1 (slice of route-3, top
-of patch-top-1) are in ``runs/ir-trace-1.rst``, with the maps beside it.
+``make ir-maps`` draws one picture per rail for the top and for each copy. The model
+and the hand-checked strap case are in ``runs/ir-trace-1.rst``. The figures below
+come from the check's run in clean run clean-2's ``make signoff`` (``runs/clean-2.rst``),
+and its maps, written by ``checks/ir_map.py``, are in ``runs/clean-2-ir/``. A slice
+copy's figure is the drop on the top's grid at that copy's feed points plus the drop
+on the slice's own grid.
 
-.. list-table:: Worst static drop at 1.25 times the peak power, run ir-trace-1 (mV)
+.. list-table:: Worst static drop at 1.25 times the peak power, clean-2 (mV)
    :header-rows: 1
 
    * - Region
@@ -304,25 +312,29 @@ of patch-top-1) are in ``runs/ir-trace-1.rst``, with the maps beside it.
      - VSS
      - Limit
    * - ``u_slice0``
-     - 8.90
-     - 9.68
+     - 9.61
+     - 10.45
      - 21.0
    * - ``u_slice1``
-     - 8.93
-     - 9.72
+     - 9.66
+     - 10.38
      - 21.0
    * - ``u_slice2``
-     - 9.05
-     - 9.46
+     - 9.79
+     - 10.24
      - 21.0
    * - ``u_slice3``
-     - 9.27
-     - 10.03
+     - 10.02
+     - 10.84
      - 21.0
    * - top's own grid
-     - 13.29
-     - 13.95
+     - 13.19
+     - 14.01
      - 21.0
+
+Sign-off's own IR check on the same layouts (runs signoff-slice-10 and
+signoff-top-10) reads 0.319% (2.23 mV) for the slice alone and 1.59% (11.16 mV) for
+the top with the slices' power in their outlines.
 
 The top's worst point on both rails is at the completion engine's SRAM in the south of
 the west strip.
@@ -333,31 +345,63 @@ Power per instance
 ``make check-power-instances`` simulates the bench's ``workload`` run on both final
 netlists together and reports each slice copy, the top's own cells and each SRAM at the
 typical corner. Run power-1 (slice of route-3, top of patch-top-1) is recorded in
-``runs/power-1.rst``.
+``runs/power-1.rst``. The figures below come from the same check in clean run
+clean-2's ``make signoff`` (``runs/clean-2.rst``): 4.000 doorbells and 4.000
+descriptors a cycle in the window, 99.0% of the slices' pins and 99.2% of the top's
+annotated from the simulation, the parts within 0.007% of the timer's total.
 
-.. list-table:: Power at the peak workload, run power-1 (mW)
+.. list-table:: Power at the peak workload, clean-2 (mW)
    :header-rows: 1
 
    * - Part
      - 1.0 times
      - 1.25 times
-   * - ``u_slice0`` to ``u_slice3``, each
-     - 15.45 to 15.74
-     - 19.31 to 19.67
+   * - ``u_slice0``
+     - 15.47
+     - 19.33
+   * - ``u_slice1``
+     - 15.56
+     - 19.45
+   * - ``u_slice2``
+     - 15.59
+     - 19.48
+   * - ``u_slice3``
+     - 15.76
+     - 19.70
    * - top's own standard cells
-     - 16.97
-     - 21.21
+     - 17.37
+     - 21.71
    * - skid FIFO SRAMs, each (1.2 mW in the memories table)
      - 0.13
      - 0.16
    * - completion buffer SRAM (1.8 mW in the memories table)
      - 4.97
      - 6.21
+   * - in each slice: counter SRAMs, each (1.8 mW in the memories table)
+     - 2.74
+     - 3.43
+   * - in each slice: pool SRAMs, each (2.5 mW in the memories table)
+     - 1.34 to 1.35
+     - 1.68 to 1.69
    * - whole block
-     - 84.74
-     - 105.93
+     - 85.22
+     - 106.53
 
 Each SRAM carries at least its power from the memories table in the IR runs. Where the
 kit's model draws less at the peak (the pool SRAMs at 1.34 mW and the skid FIFO SRAMs,
 which the workload bypasses), the sign-off configurations add the difference to each
 instance.
+
+Open items
+----------
+
+Both levels pass sign-off in clean run clean-2 and nothing is pending. What an
+integrator should still know:
+
+- Hold at the top is +3.0 ps at FF, inside the top; the block's own margins at its
+  ports are larger (output hold +21.6 ps at FF).
+- SRAM timing and power come from the kit's typical-only models, so figures resting
+  on them are estimates, and the IR runs top the SRAMs up to the memories table.
+- The slice's timing views come from its abstract, which gives the clock insertion at
+  SS only; the top's timing views give it at SS, TT and FF.
+- The README lists the flow's known weaknesses.

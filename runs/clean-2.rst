@@ -290,3 +290,136 @@ The project's checks on the final databases, run by hand beside the sign-off run
 latency on the final netlists (zero-delay) PASS, 11 cycles; SLVT share PASS; scan shift
 through every chain of both levels PASS; floorplan figures of both final databases
 PASS. Flat timing, IR per instance and power per instance did not run.
+
+Local repair again at a7b954d, and sign-off of both levels
+----------------------------------------------------------
+
+The clean clone was brought to a7b954d, whose local repair feeds the gate copy through
+a copy of the run's first buffer, and ``make signoff`` was run again. The stamps
+rebuilt only what that change reaches: the slice's local repair (54 s, nothing to
+repair, setup +16.0 ps and hold +7.4 ps as before) and the top's local repair, final,
+GDS and views. The top's routed repair database was taken as it was, since none of
+its inputs changed.
+
+The top's local repair (a7b954d, 7,368 s at 12 threads) read the SDC on the routed
+parasitics: setup -24.5 ps on the same clock gate, hold +1.6 ps, no slew pin. It took
+one balance buffer out of each of the same three late leaves, copied the OR gate and a
+buffer ahead of the run of seven buffers (that endpoint -24.5 to +110.3 ps before the
+reroute, worst hold unchanged at 1.6 ps), put in 13 hold buffers and routed 30,365
+nets again. The router took nine passes (10,473 violations after the first, 0 after
+the last). The stage and the final stage on the extracted SPEF: setup +11.9 ps, hold
++12.3 ps at SS and +3.0 ps at FF, no slew pin, 28,746 cells, 83.2% of the core, 2 SLVT
+cells.
+
+The sign-off runs of that ``make signoff``, both with ``--record``:
+
+- slice: **SIGNOFF PASS**, 27 passed (not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults, record); setup +15.4 ps, hold +7.4 ps, 17.96 mW; ``runs/signoff.csv``
+  rows of the slice unchanged.
+- top, first run (signoff-top-9, a7b954d): SIGNOFF FAIL, 27 passed. Electrical passed
+  every item of the design; it failed only because the pending row
+  ``stq_top:electrical`` had nothing left to fail under it. The row was removed
+  (f5b9970), leaving ``signoff/pending`` empty.
+- top, second run (signoff-top-10, f5b9970, same build): **SIGNOFF PASS**, 28 passed
+  (not applicable: lock, frozen, antenna, rebuilt, faults, record). Its levels check
+  read the slice run of the same ``make signoff`` (its report says PASS).
+
+.. list-table:: Sign-off figures of clean-2 (signoff-slice-10 and signoff-top-10, f5b9970)
+   :header-rows: 1
+
+   * - Figure
+     - ``stq_slice``
+     - ``stq_top``
+   * - Setup slack, func SS (ps)
+     - +15.4
+     - +14.5
+   * - Hold slack, worst corner (ps)
+     - +7.4 (FF)
+     - +3.0 (FF)
+   * - Setup slack, scan SS (ps)
+     -
+     - +541.5
+   * - Timed endpoints
+     - 18,996
+     - 19,986
+   * - Port-register skew (ps)
+     - 18.6
+     - 51.1
+   * - Power at the peak workload (mW)
+     - 17.96
+     - 99.07 (the four slices and the top's SRAMs 81.75 of it)
+   * - Static IR drop
+     - 0.319% (2.23 mV)
+     - 1.59% (11.16 mV)
+   * - Placed cells
+     - 20,817
+     - 28,746 (70,510 over both levels)
+   * - Die (um2)
+     - 13,484
+     - 72,988
+   * - Router and DRC violations
+     - 0
+     - 0
+   * - Latency (bench, cycles)
+     - 11
+     - 11
+
+The project's checks, ``make checks`` as the last step of the same ``make signoff``
+(log read in full):
+
+- four-state reset run: PASS, 0 unknown bits in 836 watched signals at 3 snapshots;
+- SLVT share: slice 0 of 20,817 cells, top 2 of 28,746 (0.01%), PASS;
+- scan shift: PASS through the slice's 9 chains on its final netlist and the top's 8
+  chains (up to 542 flops) on its own;
+- flat timing, the top's final netlist with four copies of the slice's, sign-off's SPEF
+  of both levels: PASS
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner
+       - Setup WNS (ps)
+       - Hold WNS (ps)
+     * - func SS
+       - +20.3
+       - +12.3
+     * - scan SS
+       - +565.1
+       - +11.4
+     * - func FF
+       - +268.3
+       - +3.0
+     * - scan FF
+       - +784.4
+       - +3.9
+
+- IR per instance at 1.25 times the peak power (the top 123.8 mW and the slice
+  22.5 mW after scaling, SRAMs topped up to the specification's figures): PASS, worst
+  10.84 mV in a slice copy (``u_slice3``, VSS: 8.05 mV of top grid and 2.79 mV of slice
+  grid) and 14.01 mV in the top's own grid (VSS), against 21.0 mV;
+- the strap case of the IR model: model 22.692 mV against 22.815 mV by hand, PASS;
+- floorplan figures of both final databases: PASS (top: channels 5.976, 6.024 and
+  6.024 um with no rows or cells, slices north to south in order, 5 SRAMs in the west
+  strip facing east, 8 chains traced, no wire above M7);
+- latency on the final netlists (the top's with the slice's in all four places,
+  zero-delay, built with Verilator): PASS, 11 cycles.
+- power per instance on both final netlists together (the bench's ``workload`` run in
+  a gate simulation, 4.000 doorbells and 4.000 descriptors a cycle in the window,
+  99.0% of the slices' pins and 99.2% of the top's annotated, typical corner): PASS;
+  slices 15.47, 15.56, 15.59 and 15.76 mW, the top's own cells 17.37 mW, the
+  completion buffer SRAM 4.97 mW, 85.22 mW in all (106.53 mW at 1.25 times). The
+  table is in the integration notes, section Power per instance.
+
+The IR maps of this run are in ``runs/clean-2-ir/`` (``make ir-maps IR_RUN=clean-2
+IR_MAPS=runs/clean-2-ir``), and the layout picture of the routed top, from its merged
+GDS, is ``runs/layout-clean-2.png`` (``flow/picture.py``, 480 pixels wide). The pin
+tables (``doc/pins.rst``) were written again from clean-2's final DEFs with ``make
+pin-table SLICE_RUN=clean-2 TOP_RUN=clean-2``.
+
+Worst paths in sign-off (signoff-top-10): setup at SS +14.5 ps in the functional mode,
+from ``m_axi_awready`` into the completion engine's SRAM read address;
+hold at FF +3.0 ps from ``u_host_slave.g_queue[1].entry_address[8]_reg/QN`` to
+``decode_post_data[30]_reg/SI``; output hold at FF +21.6 ps at ``m_axi_wdata[112]``.
+Clock tree: ``core_clk`` arrives 492.5 ps at SS on the mean register, port-register
+skew 51.1 ps against 55.6; ``ring_clk`` 215.7 ps, 43.7 ps against 200; clock slew at
+most 49.2 ps at TT against 60.

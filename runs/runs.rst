@@ -181,3 +181,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router)
      - 187.6 x 389.1
+   * - clean-2
+     - ``stq_top``
+     - a7b954d from the local repair on, on the same routed repair database; sign-off at f5b9970 (``runs/clean-2.rst``)
+     - GDS, whole sign-off run signoff-top-10: SIGNOFF PASS, 28 passed; every project check passes
+     - +14.5 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 187.6 x 389.1
