@@ -423,3 +423,21 @@ hold at FF +3.0 ps from ``u_host_slave.g_queue[1].entry_address[8]_reg/QN`` to
 Clock tree: ``core_clk`` arrives 492.5 ps at SS on the mean register, port-register
 skew 51.1 ps against 55.6; ``ring_clk`` 215.7 ps, 43.7 ps against 200; clock slew at
 most 49.2 ps at TT against 60.
+
+Release runs
+------------
+
+At b2ea6ee, which adds only these records and documents to f5b9970, the release runs
+``signoff run signoff/stq_slice.toml --release`` and then ``signoff run
+signoff/stq_top.toml --release`` were run from the project's root on the same build
+folder, with nothing pending:
+
+- release-slice-1: **SIGNOFF PASS stq_slice**, 29 passed (lock and record among them;
+  not applicable: frozen, antenna, rebuilt, levels, faults);
+- release-top-1: **SIGNOFF PASS stq_top**, 30 passed (lock, levels, goals and record
+  among them; not applicable: frozen, antenna, rebuilt, faults).
+
+Both gave the figures of signoff-slice-10 and signoff-top-10 (setup +15.4 and
++14.5 ps, hold +7.4 and +3.0 ps, IR 0.319% and 1.59%), and the record check found
+every recorded figure within 2% of ``runs/signoff.csv``. CI (``.ci/run`` on a clean
+clone with an empty HOME) passed on b2ea6ee.
