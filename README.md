@@ -61,12 +61,13 @@ signoff-top-10 and the project's checks at f5b9970), unless the row says otherwi
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` on main. Its design and flow are those of
-clean-2 above, and the release runs (`signoff run --release` at both levels, with
-nothing pending) gave SIGNOFF PASS at `stq_slice` (29 passed, run release-slice-1) and
-at `stq_top` (30 passed, run release-top-1) at b2ea6ee, with the figures of the
-targets table (`runs/clean-2.rst`, section Release runs). The hand-off files are built by `make views` (after `make signoff`)
-into `build/views/stq_slice` and `build/views/stq_top`:
+Release 1.0 is commit fd29228 on main, tagged `v1.0`, which first named it here; its
+RTL, constraints and flow are those of b2ea6ee and clean-2 above, and the release runs
+(`signoff run --release` at both levels, with nothing pending) gave SIGNOFF PASS at
+`stq_slice` (29 passed, run release-slice-1) and at `stq_top` (30 passed, run
+release-top-1) at b2ea6ee, with the figures of the targets table (`runs/clean-2.rst`,
+section Release runs). The hand-off files are built by `make views` (after `make
+signoff`) into `build/views/stq_slice` and `build/views/stq_top`:
 
 - GDS (the top with the four slices' GDS merged; the kit's SRAMs stay black boxes);
 - LEF abstract with pins, obstructions and supply pins;
