@@ -21,15 +21,55 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# The kit's RC table stops at M7. Give M8 and M9 the sheet resistance of M7, which
-# overstates their drop because they are the thicker layers.
-set m7 [$tech findLayer M7]
-set sheet [expr {1.25311E-02 * [$m7 getWidth] / double($units)}]
+# The kit's RC file stops at M7, so take M8 and M9 from its extraction rules. A layer's
+# RESOVER 0 table gives its resistance per micron at the table's width, in the RC file's
+# unit, and the run stops unless every row of the table gives the same figure.
+set rules_path $::env(KIT)/rcx_patterns.rules
+if {![file isfile $rules_path]} {
+  error "ir_level: the kit's extraction rules $rules_path are missing"
+}
+set handle [open $rules_path]
+set rules [split [read $handle] "\n"]
+close $handle
 foreach name {M8 M9} {
   set layer [$tech findLayer $name]
-  if {$layer ne "NULL"} {
-    set_layer_rc -layer $name -resistance [expr {$sheet * $units / [$layer getWidth]}] -capacitance 1e-10
+  if {$layer eq "NULL"} {
+    continue
   }
+
+  # find the layer's table by its routing level
+  set level [$layer getRoutingLevel]
+  set start [lsearch -exact $rules "Metal $level RESOVER 0"]
+  if {$start < 0} {
+    error "ir_level: $rules_path has no table Metal $level RESOVER 0 for $name"
+  }
+  set heading [lindex $rules [expr {$start + 1}]]
+  if {![regexp {^DIST count (\d+) width (\S+)$} [string trim $heading] -> rows table_width]
+      || ![string is double -strict $table_width] || $rows < 1 || $table_width <= 0} {
+    error "ir_level: $rules_path: no row count and width after Metal $level RESOVER 0: '$heading'"
+  }
+
+  # read the resistance column of every row
+  set figures {}
+  foreach line [lrange $rules [expr {$start + 2}] [expr {$start + 1 + $rows}]] {
+    set resistance [lindex $line 3]
+    if {[llength $line] != 4 || ![string is double -strict $resistance] || $resistance <= 0} {
+      error "ir_level: $rules_path: unreadable row '$line' in Metal $level RESOVER 0"
+    }
+    lappend figures $resistance
+  }
+  set figures [lsort -real $figures]
+  if {[lindex $rules [expr {$start + 2 + $rows}]] ne "END DIST"} {
+    error "ir_level: $rules_path: Metal $level RESOVER 0 does not end after its $rows rows"
+  }
+  if {[lindex $figures end] > 1.001 * [lindex $figures 0]} {
+    error "ir_level: $rules_path: Metal $level RESOVER 0 gives $name [lindex $figures 0] to [lindex $figures end]"
+  }
+
+  # set the layer's resistance per micron at its own width
+  set sheet [expr {[lindex $figures 0] * $table_width}]
+  set_layer_rc -layer $name -resistance [expr {$sheet * $units / [$layer getWidth]}] -capacitance 1e-10
+  puts [format "ir_level: %s: %s at %.4f ohm per square from %s" $::env(LEVEL) $name [expr {$sheet * 1e3}] $rules_path]
 }
 
 # write the outline of every hardened block instance
