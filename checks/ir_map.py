@@ -21,6 +21,92 @@ OUTLINE = (90, 90, 90)
 OVER = (255, 0, 255)
 STOPS = [(0.0, (20, 30, 140)), (0.25, (0, 150, 220)), (0.5, (40, 180, 70)), (0.75, (240, 210, 0)), (1.0, (210, 20, 20))]
 BAR_HEIGHT = 12
+TICK_HEIGHT = 4
+TEXT_SCALE = 2
+PAD = 4
+
+# 5 x 8 glyphs for the titles and scale labels, rows joined by "/"
+FONT = {
+    " ": "...../...../...../...../...../...../...../.....",
+    ".": "...../...../...../...../...../.##../.##../.....",
+    ",": "...../...../...../...../...../.##../..#../.#...",
+    "-": "...../...../...../.###./...../...../...../.....",
+    "_": "...../...../...../...../...../...../...../#####",
+    "(": "...#./..#../.#.../.#.../.#.../..#../...#./.....",
+    ")": ".#.../..#../...#./...#./...#./..#../.#.../.....",
+    "[": ".###./.#.../.#.../.#.../.#.../.#.../.###./.....",
+    "]": ".###./...#./...#./...#./...#./...#./.###./.....",
+    ":": "...../.##../.##../...../.##../.##../...../.....",
+    "%": "##.../##..#/...#./..#../.#.../#..##/...##/.....",
+    "/": "....#/....#/...#./..#../.#.../#..../#..../.....",
+    "?": ".###./#...#/....#/...#./..#../...../..#../.....",
+    "0": ".###./#...#/#..##/#.#.#/##..#/#...#/.###./.....",
+    "1": "..#../.##../..#../..#../..#../..#../.###./.....",
+    "2": ".###./#...#/....#/...#./..#../.#.../#####/.....",
+    "3": "####./....#/....#/.###./....#/....#/####./.....",
+    "4": "...#./..##./.#.#./#..#./#####/...#./...#./.....",
+    "5": "#####/#..../####./....#/....#/#...#/.###./.....",
+    "6": "..##./.#.../#..../####./#...#/#...#/.###./.....",
+    "7": "#####/....#/...#./..#../.#.../.#.../.#.../.....",
+    "8": ".###./#...#/#...#/.###./#...#/#...#/.###./.....",
+    "9": ".###./#...#/#...#/.####/....#/...#./.##../.....",
+    "A": ".###./#...#/#...#/#####/#...#/#...#/#...#/.....",
+    "B": "####./#...#/#...#/####./#...#/#...#/####./.....",
+    "C": ".###./#...#/#..../#..../#..../#...#/.###./.....",
+    "D": "####./#...#/#...#/#...#/#...#/#...#/####./.....",
+    "E": "#####/#..../#..../####./#..../#..../#####/.....",
+    "F": "#####/#..../#..../####./#..../#..../#..../.....",
+    "G": ".###./#...#/#..../#.###/#...#/#...#/.####/.....",
+    "H": "#...#/#...#/#...#/#####/#...#/#...#/#...#/.....",
+    "I": ".###./..#../..#../..#../..#../..#../.###./.....",
+    "J": "..###/...#./...#./...#./...#./#..#./.##../.....",
+    "K": "#...#/#..#./#.#../##.../#.#../#..#./#...#/.....",
+    "L": "#..../#..../#..../#..../#..../#..../#####/.....",
+    "M": "#...#/##.##/#.#.#/#.#.#/#...#/#...#/#...#/.....",
+    "N": "#...#/#...#/##..#/#.#.#/#..##/#...#/#...#/.....",
+    "O": ".###./#...#/#...#/#...#/#...#/#...#/.###./.....",
+    "P": "####./#...#/#...#/####./#..../#..../#..../.....",
+    "Q": ".###./#...#/#...#/#...#/#.#.#/#..#./.##.#/.....",
+    "R": "####./#...#/#...#/####./#.#../#..#./#...#/.....",
+    "S": ".####/#..../#..../.###./....#/....#/####./.....",
+    "T": "#####/..#../..#../..#../..#../..#../..#../.....",
+    "U": "#...#/#...#/#...#/#...#/#...#/#...#/.###./.....",
+    "V": "#...#/#...#/#...#/.#.#./.#.#./..#../..#../.....",
+    "W": "#...#/#...#/#...#/#.#.#/#.#.#/#.#.#/.#.#./.....",
+    "X": "#...#/#...#/.#.#./..#../.#.#./#...#/#...#/.....",
+    "Y": "#...#/#...#/.#.#./..#../..#../..#../..#../.....",
+    "Z": "#####/....#/...#./..#../.#.../#..../#####/.....",
+    "a": "...../...../.###./....#/.####/#...#/.####/.....",
+    "b": "#..../#..../#.##./##..#/#...#/#...#/####./.....",
+    "c": "...../...../.###./#..../#..../#...#/.###./.....",
+    "d": "....#/....#/.##.#/#..##/#...#/#...#/.####/.....",
+    "e": "...../...../.###./#...#/#####/#..../.###./.....",
+    "f": "..##./.#..#/.#.../###../.#.../.#.../.#.../.....",
+    "g": "...../...../.####/#...#/#...#/.####/....#/.###.",
+    "h": "#..../#..../#.##./##..#/#...#/#...#/#...#/.....",
+    "i": "..#../...../.##../..#../..#../..#../.###./.....",
+    "j": "...#./...../..##./...#./...#./...#./#..#./.##..",
+    "k": "#..../#..../#..#./#.#../##.../#.#../#..#./.....",
+    "l": ".##../..#../..#../..#../..#../..#../.###./.....",
+    "m": "...../...../##.#./#.#.#/#.#.#/#...#/#...#/.....",
+    "n": "...../...../#.##./##..#/#...#/#...#/#...#/.....",
+    "o": "...../...../.###./#...#/#...#/#...#/.###./.....",
+    "p": "...../...../####./#...#/#...#/####./#..../#....",
+    "q": "...../...../.####/#...#/#...#/.####/....#/....#",
+    "r": "...../...../#.##./##..#/#..../#..../#..../.....",
+    "s": "...../...../.###./#..../.###./....#/####./.....",
+    "t": ".#.../.#.../###../.#.../.#.../.#..#/..##./.....",
+    "u": "...../...../#...#/#...#/#...#/#..##/.##.#/.....",
+    "v": "...../...../#...#/#...#/#...#/.#.#./..#../.....",
+    "w": "...../...../#...#/#...#/#.#.#/#.#.#/.#.#./.....",
+    "x": "...../...../#...#/.#.#./..#../.#.#./#...#/.....",
+    "y": "...../...../#...#/#...#/#...#/.####/....#/.###.",
+    "z": "...../...../#####/...#./..#../.#.../#####/.....",
+}
+GLYPH_WIDTH = 5
+GLYPH_HEIGHT = 8
+TEXT = (20, 20, 20)
+WHITE = (255, 255, 255)
 
 
 def fail(message):
@@ -80,7 +166,7 @@ def write_png(path, pixels):
     return os.path.getsize(path)
 
 
-def draw(path, box, pixels_per_cell, points, limit, outlines):
+def draw(path, box, pixels_per_cell, points, limit, outlines, title):
     # Give each map cell the worst drop of the terminals in it, north up, coloured from the
     # picture's least drop to its worst, and add that scale as a bar at the foot.
     x_min, y_min, x_max, y_max = box
@@ -106,10 +192,66 @@ def draw(path, box, pixels_per_cell, points, limit, outlines):
             cells[row][last] = OUTLINE
     width = columns * pixels_per_cell
     pixels = [[rgb for rgb in line for _ in range(pixels_per_cell)] for line in cells for _ in range(pixels_per_cell)]
-    pixels.append([(255, 255, 255)] * width)
+    pixels.append([WHITE] * width)
     bar = [colour(low + (high - low) * column / max(1, width - 1), low, high, limit) for column in range(width)]
     pixels.extend([list(bar) for _ in range(BAR_HEIGHT)])
+
+    # put the title above the map, falling back to smaller text where it does not fit
+    for text, scale in [(title, TEXT_SCALE), (title.split(" (")[0], TEXT_SCALE), (title, 1), (title.split(" (")[0], 1)]:
+        if text_width(text, scale) <= width - 2 * PAD:
+            break
+    band = blank(width, GLYPH_HEIGHT * scale + 2 * PAD)
+    write(band, text, PAD, PAD, scale)
+    pixels[:0] = band
+
+    # tick the scale at its ends, its midpoint and the limit, labelled in mV
+    values = [low, (low + high) / 2, high] if high > low else [high]
+    if low <= limit <= high:
+        values.append(limit)
+    scale = TEXT_SCALE if text_width("00.00 mV", TEXT_SCALE) * len(values) <= width else 1
+    line = GLYPH_HEIGHT * scale + 2
+    ticks = blank(width, TICK_HEIGHT)
+    labels = blank(width, 2 * line + PAD)
+    taken = [[], []]
+    for value in sorted(values):
+        column = min(width - 1, round((value - low) / (high - low) * (width - 1))) if high > low else 0
+        for row in ticks:
+            row[column] = TEXT
+        text = f"{value:.1f} mV limit" if value == limit else f"{value:.2f} mV"
+        size = text_width(text, scale)
+        left = min(max(1, column - size // 2), width - size - 1)
+        level = 0 if all(left > right + 2 * scale for right in taken[0]) else 1
+        taken[level].append(left + size)
+        write(labels, text, left, 1 + level * line, scale)
+    if not taken[1]:
+        labels = labels[:line + PAD]
+    pixels.extend(ticks)
+    pixels.extend(labels)
     return write_png(path, pixels), width, len(pixels), low
+
+
+def blank(width, height):
+    return [[WHITE] * width for _ in range(height)]
+
+
+def text_width(text, scale):
+    return len(text) * (GLYPH_WIDTH + 1) * scale - scale
+
+
+def write(pixels, text, left, top, scale):
+    # Draw characters without a glyph as "?"
+    for index, character in enumerate(text):
+        rows = FONT.get(character, FONT["?"]).split("/")
+        x = left + index * (GLYPH_WIDTH + 1) * scale
+        for row_index, row in enumerate(rows):
+            for column_index, mark in enumerate(row):
+                if mark != "#":
+                    continue
+                for dy in range(scale):
+                    for dx in range(scale):
+                        y, column = top + row_index * scale + dy, x + column_index * scale + dx
+                        if 0 <= y < len(pixels) and 0 <= column < len(pixels[y]):
+                            pixels[y][column] = TEXT
 
 
 def place(x, y, block, inner_width, inner_height):
@@ -164,7 +306,8 @@ for net in ("VDD", "VSS"):
     die = (0.0, 0.0, max([x for x, _, _ in top_points] + [outline[2] for outline in outlines]),
            max([y for _, y, _ in top_points] + [outline[3] for outline in outlines]))
     path = os.path.join(arguments.out, f"stq_top_{net}.png")
-    size, width, height, low = draw(path, die, arguments.top_pixels, own, limit, outlines)
+    size, width, height, low = draw(path, die, arguments.top_pixels, own, limit, outlines,
+                                   f"stq_top {net} IR drop ({arguments.run})")
     worst = max(drop for _, _, drop in own)
     table.append(("top", net, low, worst, os.path.basename(path), size, width, height))
 
@@ -180,7 +323,8 @@ for net in ("VDD", "VSS"):
         ratio = float(row["slice_grid_mv"]) / inner_worst if inner_worst > 0 else 0.0
         points = [place(x, y, block, right - left, top - bottom) + (offset + drop * ratio,) for x, y, drop in inner_points]
         path = os.path.join(arguments.out, f"{name}_{net}.png")
-        size, width, height, low = draw(path, (left, bottom, right, top), arguments.slice_pixels, points, limit, [])
+        size, width, height, low = draw(path, (left, bottom, right, top), arguments.slice_pixels, points, limit, [],
+                                       f"{name} {net} IR drop ({arguments.run})")
         table.append((name, net, low, max(drop for _, _, drop in points), os.path.basename(path), size, width, height))
 
 # compare each picture's worst with the check's summary
@@ -193,6 +337,11 @@ if mismatches:
     for line in mismatches:
         print(f"ir_map: {line}")
     fail("the maps do not match the check's summary")
+
+# keep each picture small enough for the documents
+large = [f"{picture} is {size // 1024} kB" for _, _, _, _, picture, size, _, _ in table if size > 200 * 1024]
+if large:
+    fail(f"{', '.join(large)}, more than 200 kB")
 
 # write the table of worst drops against the limit
 order = {"VDD": 0, "VSS": 1}

@@ -257,3 +257,6 @@ top-final: $(BUILD)/stq_top/final.odb $(BUILD)/stq_top/final.gds
 
 # hand-off views of both levels
 include flow/views.mk
+
+# pictures of the final databases, cells coloured by unit
+include flow/pictures.mk
