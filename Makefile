@@ -123,9 +123,27 @@ ci-flow:
 	@signoff run signoff/stq_top.toml --early build/ci/stq_top/synth.v --out build/ci/top_early -j 4
 
 # every level from a clean checkout to GDS and its hand-off views, then the sign-off
-# command at both levels, with the figures recorded, and the project's checks
-.PHONY: signoff
-signoff: views sources
-	signoff run signoff/stq_slice.toml --record
-	signoff run signoff/stq_top.toml --record
-	$(MAKE) --no-print-directory checks
+# command at both levels, with the figures recorded, and the project's checks. The
+# slice's sign-off run starts once the slice's views are built and runs beside the top's
+# flow, and the checks run side by side. A failed run does not stop the others, and the
+# target fails at the end if any did.
+SIGNOFF_SLICE_JOBS := 3
+SIGNOFF_TOP_JOBS := 12
+CHECK_JOBS := 4
+SIGNOFF_STATUS = $(BUILD)/signoff-status
+.PHONY: signoff signoff-slice
+signoff-slice: slice-final slice-abstract
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; signoff run signoff/stq_slice.toml --record -j $(SIGNOFF_SLICE_JOBS) || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/stq_slice
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j2 signoff-slice views sources
+	@status=0; signoff run signoff/stq_top.toml --record -j $(SIGNOFF_TOP_JOBS) || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/stq_top
+	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks pictures || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/checks
+	@failed=0; for name in stq_slice stq_top checks; do \
+	  echo "signoff: $$name exit status $$(cat $(SIGNOFF_STATUS)/$$name)"; \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$name)" = 0 || failed=1; \
+	done; exit $$failed

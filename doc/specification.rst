@@ -422,11 +422,25 @@ moves that buffer's input to the net upstream on the same branch, below the same
 clock gate, whose arrival brings the register nearest the mean, for every
 ``core_clk`` register more than 40 ps after the mean at SS.
 
+Every stage from the tree on reports, for each clock, the latest and earliest register
+against the mean arrival at SS, and the farthest register on a port path, which
+sign-off holds to 5% of the period (55.6 ps).
+
 Every stage after detailed routing extracts with the kit's via resistance, as
-sign-off does. The repair stage on the routed database keeps it unchanged when setup,
-hold and slew are met, and otherwise repairs and routes the level again. A local
-repair stage then mends what that pass left (slew with a 5% margin, setup and hold)
-and routes the level again.
+sign-off does, and reads the SDC once the parasitics are in, because the port budgets
+count from the clock pin nearest the mean arrival. The repair stage on the routed
+database keeps it unchanged when setup, hold and slew are met, and otherwise repairs
+and routes again only the nets whose pins it changed, on the other nets' wires. A
+local repair stage then mends what that pass left (slew with a 5% margin, setup and
+hold) in the same way. Where the router stops on a pin of an untouched cell without an
+access point, the nets of that cell are routed again with the changed ones, up to four
+times, before the stage routes the whole level again and says so in its log.
+
+The global route takes 0.6 of M2's capacity, 0.45 of M3's, 0.3 of M4's and 0.2 of the
+layers above, so that it leaves M2 and M3 room for pin access, and every stage that
+places cells keeps one free site on either side of the cells whose pins the router
+reaches worst (AO221, AO222, AO32, OA222, OA211, OA33, AND5, AOI22 and ICG). Both come
+from the violations that clean-2's detailed routes left (route-time-1).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -448,13 +462,21 @@ judgement of the same paths.
      - 8 ps
      - 6 ps
    * - ``stq_top``
-     - no level above it, and up to 2 ps between the flow's extraction and sign-off's
-     - 6 ps before routing, 4 ps on the routed database
-     - 2 ps
+     - no level above it, up to 2 ps between the flow's extraction and sign-off's, and
+       a rebuild that moves the last picosecond paths by a few ps
+     - 8 ps
+     - 6 ps
 
 The slice's floor is its offset inside the top, so that a slice that meets it alone
 still meets hold in flat timing. Its margin adds the 2 ps between the two
-extractions. The top's floor is that 2 ps alone.
+extractions. The top takes the same figures, because clean-2's top, built to a floor
+of 2 ps, ended at +3.0 ps in sign-off, which leaves a rebuild no room.
+
+Hold repair before routing leaves 30 ps of setup slack on the paths that it delays in
+the top. The route took up to 30 ps from paths into the top's clock gates (clean-2:
+six hold buffers on ``desc0_ready`` ahead of the OR gate whose other branch feeds
+egress lane 0's clock gate, which then missed setup by 29.9 ps), so a hold buffer must
+go on the branch of the hold-critical register, not ahead of such a fork.
 
 Test
 ----

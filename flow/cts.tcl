@@ -1,6 +1,7 @@
 # Clock tree
 read_db $::env(BUILD_DIR)/place.odb
 source flow/libs.tcl
+pad_cells
 source flow/report.tcl
 source $::env(KIT)/setRC.tcl
 read_checked_sdc
@@ -369,7 +370,7 @@ report_clock_skew -setup -scenes ss -digits 1
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
   puts "cts: hold repair stopped early ($message); global route and the routed repair go on with it"
 }
 detailed_placement

@@ -106,6 +106,7 @@ if {[dict get $figures met] && $retapped == 0} {
   exit
 }
 set before [cell_record]
+set nets_before [net_record]
 
 # Repair slew and setup with the routed parasitics, SLVT allowed for setup, then hold
 # Repair slew with the level's margin, or the local repair's where it sets none, since
@@ -126,8 +127,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} 
 
 set touched [legalize_changed eco $before]
 
-# Route the level again on its guides. Rerouting only the touched nets left pins of
-# untouched flops without an access point (DRT-1231) beside the new buffers.
-set nets [unroute_all]
-puts "eco: $nets nets to route again"
-route_and_report eco [dict create added_cells [llength $touched]]
+# Route again only the nets that the repair changed, on the other nets' wires
+set nets [unroute_changed $nets_before $touched {}]
+puts "eco: [llength $nets] nets to route again"
+route_and_report eco [dict create added_cells [llength $touched] rerouted_nets [llength $nets]] $nets

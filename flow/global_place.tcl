@@ -14,6 +14,7 @@ if {[regexp {WARNING STA-\d+} $sdc_messages]} {
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+pad_cells
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

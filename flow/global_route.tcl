@@ -1,6 +1,7 @@
 # Global route
 read_db $::env(BUILD_DIR)/cts.odb
 source flow/libs.tcl
+pad_cells
 source flow/report.tcl
 source $::env(KIT)/setRC.tcl
 read_checked_sdc
@@ -10,7 +11,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+# Take more of the lower layers' capacity than of the upper ones', so that the global
+# route leaves room on M2 and M3 for pin access, where clean-2's detailed routes left
+# most of their violations after each pass
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # A level's own plan for its nets and routing layers, where it has one (the top's channels)
 if {[info exists ::env(ROUTE_PLAN)]} {
@@ -55,7 +61,7 @@ repair_design {*}$design_args
 unset_dont_use $slvt_cells
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 set_dont_use $slvt_cells
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
   puts "global_route: hold repair stopped early ($message)"
 }
 
@@ -68,7 +74,7 @@ estimate_parasitics -global_routing
 # Repair hold once more, because legalizing the first round's buffers takes several ps
 # from the short scan shift paths
 global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
   puts "global_route: second hold repair stopped early ($message)"
 }
 detailed_placement

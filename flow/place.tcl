@@ -1,6 +1,7 @@
 # Placement repair
 read_db $::env(BUILD_DIR)/scan.odb
 source flow/libs.tcl
+pad_cells
 source flow/report.tcl
 source $::env(KIT)/setRC.tcl
 read_checked_sdc

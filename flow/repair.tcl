@@ -5,6 +5,7 @@ source flow/cuts.tcl
 proc open_routed {stage} {
   read_db $::env(BUILD_DIR)/$stage.odb
   source flow/libs.tcl
+  pad_cells
   source flow/report.tcl
   source $::env(KIT)/setRC.tcl
   read_checked_sdc
@@ -15,10 +16,20 @@ proc open_routed {stage} {
   }
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  time_routed $::env(BUILD_DIR)/$stage.spef
+}
+
+# Time the level on a SPEF, with the SDC read once the parasitics are in. The port
+# budgets count from the clock pin nearest the mean register arrival, which the SDC
+# finds when it is read: read before the parasitics, clean-2's routed repair saw setup
+# -1.8 ps at the top where sign-off's reading gave -24.5 ps.
+proc time_routed {spef} {
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  read_spef -corner ss $::env(BUILD_DIR)/$stage.spef
-  read_spef -corner ff $::env(BUILD_DIR)/$stage.spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
 }
 
 # Worst setup at SS, worst hold at either corner (ps) and the count of slew violations.
@@ -86,6 +97,167 @@ proc unroute_all {} {
   return $nets
 }
 
+# Each signal net's pins, so that only the nets that repair changes are routed again
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc net_record {} {
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set record [$net getName] [net_pins $net]
+    }
+  }
+  return $record
+}
+
+# Take the wires off the nets of the touched cells and of the cells within the reach
+# of one, off every net whose pins changed and off the named nets, and return the names
+# of those nets
+proc unroute_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+proc near_cells {touched reach} {
+  set block [ord::get_db_block]
+  set step [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
+  set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] $inst
+  }
+  set near [dict create]
+  foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $step - 1}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step - 1}]} {$j <= $y1 / $step} {incr j} {
+        if {![dict exists $buckets $i,$j]} {
+          continue
+        }
+        foreach other [dict get $buckets $i,$j] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            dict set near [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $near]
+}
+proc unroute_changed {before touched extra} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst [near_cells $touched $::env(ECO_ROUTE_REACH)] {
+    foreach name [signal_nets $inst] {
+      dict set names $name 1
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])} {
+      dict set names $name 1
+    }
+  }
+  foreach name $extra {
+    dict set names $name 1
+  }
+  unroute_nets [dict keys $names]
+  return [dict keys $names]
+}
+
+# Hold the wires of every other signal net as fixed special wiring while the router
+# runs, so that it routes only the named nets around them. The router otherwise works
+# every net again on every tile: with 138 nets unrouted on clean-2's slice and the rest
+# kept, its first pass ran 3.4 times the processor time of a full route's to the same
+# point.
+proc hold_nets {routed} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach name $routed {
+    dict set free $name 1
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $free [$net getName]]
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    # The router reads a special net's guides as unconnected (DRT-0218): keep them aside
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    $net setSpecial
+    lappend held [list $net $guides]
+  }
+  return $held
+}
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper connected
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+  }
+}
+
 # Route some nets globally again with the lowest signal layer raised. A net that the
 # incremental router routes is one that changed, so each is touched by connecting one of
 # its loads again.
@@ -114,22 +286,111 @@ proc route_high {nets} {
   }
 }
 
-# Route the nets whose wires were taken off, write the database, and time it on
-# extracted parasitics that count the cuts, as sign-off does
-proc route_and_report {stage extra {high_nets {}}} {
+# Route the nets whose wires were taken off, with the other nets held, write the
+# database, and time it on extracted parasitics that count the cuts, as sign-off does.
+#
+# The router can stop on a pin of an untouched cell beside a new one that it finds
+# without an access point (DRT-1231, route-3), or leave violations against the held
+# wires, which it cannot move. The cells and nets involved are then routed as well and
+# the route runs again. After the level's retry count the stage routes the whole level
+# again on its guides.
+proc detailed_route_logged {drc iterations} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1}]
+  return [list $failed [utl::teeStringEnd]]
+}
+proc route_whole_level {stage drc reason} {
+  puts "$stage: $reason: routing the whole level again"
+  puts "$stage: [unroute_all] nets to route again"
+  lassign [detailed_route_logged $drc 64] failed messages
+  if {$failed} {
+    error "$stage: the detailed router stopped on the whole level (see the log above)"
+  }
+}
+# The nets that a router report names, and those of the cells under its violations
+proc violation_nets {drc} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $drc]
+  set report [read $handle]
+  close $handle
+  set names [dict create]
+  foreach name [regexp -all -inline {net:\S+} $report] {
+    dict set names [string range $name 4 end] 1
+  }
+  set cells {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
+    set x0 [expr {int($x0 * $units)}]
+    set y0 [expr {int($y0 * $units)}]
+    set x1 [expr {int($x1 * $units)}]
+    set y1 [expr {int($y1 * $units)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend cells $inst
+      }
+    }
+  }
+  foreach inst [near_cells [lsort -unique $cells] $::env(ECO_ROUTE_REACH)] {
+    foreach name [signal_nets $inst] {
+      dict set names $name 1
+    }
+  }
+  return [lmap name [dict keys $names] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
+}
+proc route_and_report {stage extra nets {high_nets {}}} {
   global_route -end_incremental
   route_high $high_nets
   set reports $::env(BUILD_DIR)/reports
-  detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [router_violations $reports/${stage}_drc.rpt]
+  set drc $reports/${stage}_drc.rpt
+  set block [ord::get_db_block]
+  set routed [lsort -unique [concat $nets $high_nets]]
+  set retries 0
+  set whole 0
+  while {1} {
+    set held [hold_nets $routed]
+    puts "$stage: [llength $routed] nets to route, [llength $held] held"
+    lassign [detailed_route_logged $drc $::env(ECO_ROUTE_ITERATIONS)] failed messages
+    release_nets $held
+    if {$failed} {
+      if {![regexp {Pin (\S+) does not have access point} $messages -> pin]} {
+        error "$stage: the detailed router stopped (see the log above)"
+      }
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "$stage: the router names $pin, whose cell is not in the database"
+      }
+      set names [signal_nets $inst]
+      set reason "$pin has no access point"
+      set routed [lsort -unique [concat $routed $names]]
+    } else {
+      set violations [router_violations $drc]
+      if {$violations == 0} {
+        break
+      }
+      # route only the nets around the violations again, with the new wires held too
+      set names [violation_nets $drc]
+      set reason "$violations violations left beside the held wires"
+      set routed $names
+    }
+    if {$retries >= $::env(ECO_ROUTE_RETRIES)} {
+      route_whole_level $stage $drc "$reason after $retries retries"
+      set whole 1
+      break
+    }
+    unroute_nets $names
+    incr retries
+    puts "$stage: $reason: [llength $names] nets around it routed as well ($retries)"
+  }
+  set violations [router_violations $drc]
   puts "router violations: $violations"
   write_db $::env(BUILD_DIR)/$stage.odb
 
   set spef $::env(BUILD_DIR)/$stage.spef
   extract_with_cuts $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-  report_stage $stage [dict merge [dict create router_violations $violations] $extra]
+  time_routed $spef
+  report_stage $stage [dict merge [dict create router_violations $violations route_retries $retries \
+    whole_level_routed $whole] $extra]
 }
 
 # Size up the drivers of the nets whose slew is within a margin of its limit, on the

@@ -42,8 +42,11 @@ proc report_stage {stage {extra {}}} {
         set high [tcl::mathfunc::max {*}$times]
         dict set figures ${clock}_latency_${corner}_ps [format %.1f $mean]
         dict set figures ${clock}_skew_${corner}_ps [format %.1f [expr {$high - $low}]]
+        dict set figures ${clock}_latest_${corner}_ps [format %+.1f [expr {$high - $mean}]]
+        dict set figures ${clock}_earliest_${corner}_ps [format %+.1f [expr {$low - $mean}]]
       }
     }
+    set figures [dict merge $figures [port_register_spread]]
   }
 
   # Count cells, area, utilization and the SLVT share, which is limited per level
@@ -90,6 +93,110 @@ proc report_stage {stage {extra {}}} {
 
   if {$share > $::env(SLVT_LIMIT)} {
     error "SLVT share [format %.3f $share] is over the limit of $::env(SLVT_LIMIT)"
+  }
+  return $figures
+}
+
+# The farthest register on a port path from its clock's mean arrival at SS, which
+# sign-off holds to 5% of the period. The paths are traced through the netlist from
+# each port to the first register. Scan ports are left out, since they reach every
+# flop through its scan pins.
+proc port_register_cells {registers} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  set back {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[regexp {^(scan|test)_} [$bterm getName]] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend nets $net
+    } else {
+      lappend back $net
+    }
+  }
+  # forward from the inputs
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen f[$net getId]]} {
+      continue
+    }
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[dict exists $registers [$inst getName]]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  # backward from the outputs
+  while {[llength $back]} {
+    set net [lindex $back end]
+    set back [lrange $back 0 end-1]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $registers [$inst getName]]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+        lappend back [$input getNet]
+      }
+    }
+  }
+  return $found
+}
+proc port_register_spread {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set registers [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      dict set registers [[sta::sta_to_db_pin $pin] getInst] 1
+    }
+  }
+  set names [dict create]
+  foreach inst [dict keys $registers] {
+    dict set names [$inst getName] 1
+  }
+  set port_cells [port_register_cells $names]
+  set figures [dict create]
+  dict for {clock pins} $latencies {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [sta::time_sta_ui [dict get $corners ss]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $port_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        set worst [expr {max($worst, abs([sta::time_sta_ui [dict get $corners ss]] - $mean))}]
+        incr count
+      }
+    }
+    dict set figures ${clock}_port_registers $count
+    dict set figures ${clock}_port_skew_ss_ps [format %.1f $worst]
   }
   return $figures
 }

@@ -191,3 +191,23 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router)
      - 187.6 x 389.1
+   * - s3
+     - ``stq_slice``
+     - flow as landed with route-time-1, from global placement on clean-2's netlist (``runs/route-time-1.rst``)
+     - detailed route (routed repair not run)
+     - +16.1 (route stage)
+     - 0
+     - -0.7 (route stage)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8
+   * - t2
+     - ``stq_top``
+     - same flow, on clean-2's slice views (``runs/route-time-1.rst``)
+     - detailed route (routed repair not run)
+     - +18.4 (route stage)
+     - 0
+     - -33.6 (route stage)
+     - 0
+     - 0 (router)
+     - 187.6 x 389.1

@@ -9,33 +9,41 @@ engine. Transmit completions come back as events and leave as GPU flag writes on
 AXI4 write master. The block is built in ASAP7 at 900 MHz as a hardened slice
 (`stq_slice`, placed four times, 256 streams each) and a top (`stq_top`).
 
-![layout](runs/layout-clean-2.png)
+![top by unit](runs/units-clean-2-top.png)
 
-The picture shows the routed top of clean run clean-2 from its GDS, with the four
-slices' GDS merged (`flow/picture.py`): the four slices stacked north to south as
-hardened blocks (their SRAMs drawn solid), the skid FIFOs, the host slave and the
-completion engine in the west strip and the egress lanes in the east strip.
-`runs/layout-clean-1-slice.png` shows the routed slice, which clean-2 rebuilt with the
-same figures. Pictures of earlier runs are listed in `runs/runs.rst`.
+The picture shows the routed top of clean run clean-2, drawn by `make pictures` from its
+final database: the standard cells coloured by unit, the four slices stacked north to
+south, the SRAMs outlined, and the channels between the slices left blank. The slice
+is drawn the same way in `runs/units-clean-2-slice.png`. Pictures of earlier runs
+are listed in `runs/runs.rst`.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels are signed off. Clean run clean-2 (`runs/clean-2.rst`) built both levels
-with `make signoff` in a fresh clone, from an empty build folder on a new machine, and
-its sign-off runs gave **SIGNOFF PASS at `stq_slice`** (27 checks passed) and **SIGNOFF
-PASS at `stq_top`** (28 checks passed, the levels check among them). `signoff/pending`
-is empty, and every project check of `make checks` passed in the same run.
+Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
+built both levels with `make signoff` in a fresh clone, from an empty build folder on a
+new machine, and its sign-off runs gave **SIGNOFF PASS at `stq_slice`** (27 checks
+passed) and **SIGNOFF PASS at `stq_top`** (28 checks passed, the levels check among
+them), and every project check of `make checks` passed in the same run.
 
 What the clean run is, plainly: `make signoff` was started at dcf0ea8 and brought
 forward to 7b3ba03, a17a90c and a7b954d as the top's closure went on. Each stage
 reruns when the content of its inputs changes (`flow/stamp.py`), so the stages that
 did not rerun have the same inputs at the last commit; the run is not one pass from an
 empty folder at a single commit. The sign-off runs and the project's checks ran at
-f5b9970, which only empties `signoff/pending`. The slice's stages gave the same
-figures as clean-1's, built separately (`runs/clean-1.rst`).
+f5b9970.
+
+**The flow on main has changed since release 1.0 and is not signed off.** Work toward
+release 1.1 (a whole build in one pass within five hours, and hold of at least +6 ps at
+the top) changed the global route's layer adjustments, the placement padding, the
+routed repair stages (they now route only what they changed, with the other nets
+held), the order in which those stages read the SDC, the top's hold margins, and the
+order of `make signoff`. These changes were judged on trial runs only
+(`runs/route-time-1.rst`): the detailed routes took 26% (slice) and 34% (top) less
+processor time, but no trial reached the final stage, and no `make signoff` has run
+on this flow. The next step is that clean run.
 
 ## Targets
 
@@ -54,20 +62,22 @@ signoff-top-10 and the project's checks at f5b9970), unless the row says otherwi
 | top outline | die at most 78,000 um2 | 187.60 x 389.07 um, 72,988 um2 | clean-2 |
 | plain channels between slices | at most 12 um, no rows or logic | 5.976, 6.024 and 6.024 um; no rows, no cells, each under a placement blockage (final database) | clean-2 |
 | SLVT share | at most 32% per level | slice 0 of 20,817 cells; top 2 of 28,746 (0.01%) | clean-2 |
-| static IR drop | at most 3% of 0.7 V (21.0 mV) per rail at 1.25 times the peak power | sign-off: slice 0.319% (2.23 mV), top 1.59% (11.16 mV); project's check per instance with the SRAMs topped up to the specification's figures: slice copies 9.61 to 10.84 mV, top's own grid 13.19 mV (VDD) and 14.01 mV (VSS) | clean-2 |
+| static IR drop | at most 3% of 0.7 V (21.0 mV) per rail at 1.25 times the peak power | sign-off: slice 0.319% (2.23 mV), top 1.59% (11.16 mV) (clean-2); project's check per instance with the SRAMs topped up to the specification's figures, on clean-2's databases with M8 and M9 from the extraction rules: slice copies 8.98 to 10.15 mV, top's own grid 12.76 mV (VDD) and 13.13 mV (VSS) | clean-2, ir-trace-2 |
 | power at the peak workload | (for IR) | sign-off: slice 17.96 mW, whole top 99.07 mW (the slices and the top's SRAMs 81.75 mW of it); per instance (typical corner, `make check-power-instances`): slices 15.47 to 15.76 mW, top's own cells 17.37 mW, 85.22 mW in all, 106.53 mW at 1.25 times | clean-2 |
 | scan | chains of at most 600 flops, no chain across clocks | slice 9 chains, top 8 chains of at most 542 flops; shift through every chain passes on both final netlists | clean-2 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at `stq_slice` (27 passed) and at `stq_top` (28 passed); `signoff/pending` empty | clean-2 (signoff-slice-10, signoff-top-10) |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit fd29228 on main, tagged `v1.0`, which first named it here; its
-RTL, constraints and flow are those of b2ea6ee and clean-2 above, and the release runs
-(`signoff run --release` at both levels, with nothing pending) gave SIGNOFF PASS at
-`stq_slice` (29 passed, run release-slice-1) and at `stq_top` (30 passed, run
-release-top-1) at b2ea6ee, with the figures of the targets table (`runs/clean-2.rst`,
-section Release runs). The hand-off files are built by `make views` (after `make
-signoff`) into `build/views/stq_slice` and `build/views/stq_top`:
+Releases are named by their commit on main. Tags are not part of what lands, so none
+is named here.
+
+| release | commit | design and flow | sign-off |
+|---|---|---|---|
+| 1.0 | fd29228 | RTL, constraints and flow of b2ea6ee, built as clean-2 | `signoff run --release` at b2ea6ee: SIGNOFF PASS at `stq_slice` (29 passed, run release-slice-1) and at `stq_top` (30 passed, run release-top-1), with the figures of the targets table (`runs/clean-2.rst`, section Release runs) |
+
+Release 1.0 rebuilds from its commit. The hand-off files are built by `make views`
+(after `make signoff`) into `build/views/stq_slice` and `build/views/stq_top`:
 
 - GDS (the top with the four slices' GDS merged; the kit's SRAMs stay black boxes);
 - LEF abstract with pins, obstructions and supply pins;
@@ -105,15 +115,25 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   The local repair takes balance buffers out of such a leaf by their predicted delay.
   It runs only when the level misses setup, hold or slew, since the stage keeps a
   database that meets those as it is.
-- The routed repair stage repairs with the SDC read before the SPEF, so its port
-  budgets count from another reference pin than sign-off's: on clean-2's top it saw
-  setup -1.8 ps where the local repair, reading the SDC on the routed parasitics, saw
-  -24.5 ps. The local repair stage after it judges and repairs the right way.
-- Each routed repair routes the whole level again (clean-2: 118 min for the top's
-  routed repair and 123 min for its local repair), because rerouting only the changed
-  nets left pins without an access point on the slice (`runs/clean-1.rst`).
-- The project's IR check gives M8 and M9 the sheet resistance of M7, 0.401 ohm a
-  square against the extraction rules' 0.338 and 0.356, which overstates their drop.
+- The routed repair and local repair now route only the nets they changed, with every
+  other net held as fixed wiring, and retry around violations left against the held
+  wires before routing the whole level again. In trials on clean-2's slice the held
+  route reached 6 to 7 violations in about 2 processor hours, against 16 for a whole
+  route, but its stubborn-tiles pass ran 1.5 processor hours more without clearing
+  them, and the retry path has not run yet (`runs/route-time-1.rst`).
+- The detailed routes still take five to seven passes, and the processor time fell by
+  a quarter to a third, not by the factor that a five-hour build needs. The remaining
+  violations sit in the densest logic (`runs/route-time-1.rst`).
+- Removing balance buffers from late leaves at global route stopped the stage
+  (EST-0104, then GRT-0183) and was taken out; the local repair still does it after
+  the route. The top's trial t2 had its core port registers 70.9 ps from the mean
+  after the detailed route.
+- The top's hold margins were raised to the slice's (8, 8 and 6 ps). In trial t2 the
+  tree stage's hold repair ran out of buffers and the detailed route left -33.6 ps at
+  FF; the routed repairs that must mend it have not run on this flow.
+- The slice's completion tracking is placed in the west of the slice, while the
+  specification's floorplan list puts it in the east strip with the output
+  registers (seen in `runs/units-clean-2-slice.png`).
 - SRAM timing and power come from the kit's typical-only models; sign-off notes that
   figures resting on them are estimates.
 - Mutants that survive are listed with their reasoning in `doc/verification.rst`;
@@ -148,12 +168,13 @@ synthesized with the slices as black boxes. It takes about 20 minutes.
 | `make slice-place`, `make top-place` | the flow through placement |
 | `make slice-final`, `make top-final` | the flow to GDS |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), in `build/views` |
-| `make signoff` | every level to GDS and its views, the sign-off command at both levels with the figures recorded, and the project's checks |
+| `make signoff` | every level to GDS and its views, the sign-off command at both levels with the figures recorded (the slice's run beside the top's flow), and the project's checks side by side; it fails at the end if any part failed |
 | `make checks` | the project's own checks on the final databases: reset X-state, SLVT share, scan shift, flat timing, IR per instance, floorplan figures, latency on the final netlists, power per instance |
 | `make checks-fault` | each of those checks on a bad input, which it must catch |
 | `make check-floorplan` | floorplan and scan targets of the placed slice |
 | `make pin-table` | the pin tables of both levels (`doc/pins.rst`) from the final DEFs |
-| `make ir-maps` | pictures of the IR drop per rail for the top and each slice copy |
+| `make ir-maps` | pictures of the IR drop per rail for the top and each slice copy, with a scale in mV |
+| `make pictures` | pictures of both final databases with the standard cells coloured by unit |
 | `make model` | the Murphi models of the sequencing protocol (outside CI) |
 
 ## Tools
