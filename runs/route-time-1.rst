@@ -145,11 +145,16 @@ slew pins before it) was run three ways at 4 threads, without finishing the stag
   30 min of it. Stopped before its retry, which routes the nets around the violations
   left with the new wires held too.
 
+The routed repair stage as landed then ran through on trial s3's routed slice, at 8
+threads beside nothing else heavy: 69 cells added or resized (68 hold buffers), 2,791
+nets routed with 18,779 held, violations after each pass 3510, 447, 335, 19, 2, 2, 0
+with no retry, 1 h 46 min of router processor time and 1,023 s for the whole stage
+(clean-2's routed repair of the slice: 5,930 s at 12 threads). After it, on its own
+extraction: setup +17.7 ps at SS, hold +6.8 ps at FF (floor 6), no router violation.
+
 The stages now route with the other nets held, retry around what is left up to four
 times, and route the whole level again with a log line saying why only after that.
-The retry path and the stage as a whole have not run to the end yet, and the bound of
-8 passes leaves a stubborn-tiles pass that alone took 1 h 30 min of processor time,
-so the saving against a whole-level route (15 to 16 processor hours) is not shown yet.
+The retry path has not run yet, and the local repair stage has not run in this form.
 
 The SDC is now read once the routed parasitics are in, in every routed stage. The
 routed repair of clean-2's slice then saw setup +15.0 ps and hold -0.2 ps, the same as
@@ -186,6 +191,7 @@ and local repair of t2 did not run in this session, so the hold target is not sh
 What did not run
 ----------------
 
-No trial ran the routed repair, local repair, final stage or sign-off at either level,
+No trial ran the local repair, final stage or sign-off at either level, nor the routed
+repair of the top,
 and no clean ``make signoff`` ran at the changed flow. The slice's grid was not
 changed. The figures above come from the flow's own stage reports.

@@ -118,9 +118,10 @@ Open items of the release, none of which fails a check: the known weaknesses bel
 - The routed repair and local repair now route only the nets they changed, with every
   other net held as fixed wiring, and retry around violations left against the held
   wires before routing the whole level again. In trials on clean-2's slice the held
-  route reached 6 to 7 violations in about 2 processor hours, against 16 for a whole
-  route, but its stubborn-tiles pass ran 1.5 processor hours more without clearing
-  them, and the retry path has not run yet (`runs/route-time-1.rst`).
+  route of trial s3's routed repair ended clean in 1,023 s for the whole stage at 8
+  threads (clean-2's: 5,930 s), with setup +17.7 ps and hold +6.8 ps; on clean-2's
+  slice an earlier form of it stalled in a stubborn-tiles pass. The retry path and the
+  local repair in this form have not run yet (`runs/route-time-1.rst`).
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
   violations sit in the densest logic (`runs/route-time-1.rst`).
