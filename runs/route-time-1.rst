@@ -146,7 +146,7 @@ slew pins before it) was run three ways at 4 threads, without finishing the stag
   left with the new wires held too.
 
 The routed repair stage as landed then ran through on trial s3's routed slice, at 8
-threads beside nothing else heavy: 69 cells added or resized (68 hold buffers), 2,791
+threads beside nothing else heavy: 69 cells added or resized (45 of them hold buffers), 2,791
 nets routed with 18,779 held, violations after each pass 3510, 447, 335, 19, 2, 2, 0
 with no retry, 1 h 46 min of router processor time and 1,023 s for the whole stage
 (clean-2's routed repair of the slice: 5,930 s at 12 threads). After it, on its own
