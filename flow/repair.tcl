@@ -242,6 +242,18 @@ proc hold_nets {routed} {
   }
   return $held
 }
+# The router's write-back looks up each pin's access point among those that it computed,
+# and a held pin keeps the one that the level's route stored: it then stops with DRT-0300
+# or crashes (signal 11 on trial s3's routed repair, after a clean route). Take the
+# stored access points off before a held route; the router computes them again.
+proc clear_access_points {} {
+  set count 0
+  foreach point [[ord::get_db_block] getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr count
+  }
+  return $count
+}
 proc release_nets {held} {
   foreach entry $held {
     lassign $entry net guides
@@ -349,7 +361,7 @@ proc route_and_report {stage extra nets {high_nets {}}} {
   set whole 0
   while {1} {
     set held [hold_nets $routed]
-    puts "$stage: [llength $routed] nets to route, [llength $held] held"
+    puts "$stage: [llength $routed] nets to route, [llength $held] held, [clear_access_points] stored access points cleared"
     lassign [detailed_route_logged $drc $::env(ECO_ROUTE_ITERATIONS)] failed messages
     release_nets $held
     if {$failed} {
