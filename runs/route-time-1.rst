@@ -145,12 +145,24 @@ slew pins before it) was run three ways at 4 threads, without finishing the stag
   30 min of it. Stopped before its retry, which routes the nets around the violations
   left with the new wires held too.
 
-The routed repair stage as landed then ran through on trial s3's routed slice, at 8
-threads beside nothing else heavy: 69 cells added or resized (45 of them hold buffers), 2,791
-nets routed with 18,779 held, violations after each pass 3510, 447, 335, 19, 2, 2, 0
-with no retry, 1 h 46 min of router processor time and 1,023 s for the whole stage
-(clean-2's routed repair of the slice: 5,930 s at 12 threads). After it, on its own
-extraction: setup +17.7 ps at SS, hold +6.8 ps at FF (floor 6), no router violation.
+The routed repair stage as landed at 69061e5 was then run on trial s3's routed slice,
+at 8 threads beside nothing else heavy: 69 cells added or resized (45 of them hold
+buffers; the repair's own estimate then read hold +8.0 ps), 2,791 nets routed with
+18,779 held, violations after each pass 3510, 447, 335, 19, 2, 2, 0 with no retry and
+1 h 46 min of router processor time. **The stage did not end**: after the router's
+last pass, its write-back to the database crashed (signal 11 in
+``drt::io::Writer::updateDbAccessPoints``) at 1,023 s, so it wrote no database, no
+extraction and no figures. An earlier record of this trial (69061e5, e9931f5) said that
+it ran through, with setup +17.7 ps and hold +6.8 ps after it; no log of the trial
+holds those figures, and that statement was wrong.
+
+The cause: a held pin keeps the access point that the level's route stored, which the
+router's write-back does not find among those it computed. A three-net held route on
+s3's routed slice (2 threads, 36 s) reproduced it as ``[ERROR DRT-0300] Preferred
+access point is not found``, the error that the first held trial on clean-2's slice
+had also stopped with, and the same route ran clean with the stored access points
+taken off first (9,973 of them). The stages now clear them before each held route
+(91d7ef5). The whole stage has not yet run again in this form on the slice.
 
 The stages now route with the other nets held, retry around what is left up to four
 times, and route the whole level again with a log line saying why only after that.

@@ -194,7 +194,7 @@ their hold figures are not repaired and say little. Area is the outline.
    * - s3
      - ``stq_slice``
      - flow as landed with route-time-1, from global placement on clean-2's netlist (``runs/route-time-1.rst``)
-     - detailed route (routed repair not run)
+     - detailed route; the routed repair (69061e5) crashed in the router's write-back and wrote nothing
      - +16.1 (route stage)
      - 0
      - -0.7 (route stage)

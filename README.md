@@ -117,11 +117,14 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   database that meets those as it is.
 - The routed repair and local repair now route only the nets they changed, with every
   other net held as fixed wiring, and retry around violations left against the held
-  wires before routing the whole level again. In trials on clean-2's slice the held
-  route of trial s3's routed repair ended clean in 1,023 s for the whole stage at 8
-  threads (clean-2's: 5,930 s), with setup +17.7 ps and hold +6.8 ps; on clean-2's
-  slice an earlier form of it stalled in a stubborn-tiles pass. The retry path and the
-  local repair in this form have not run yet (`runs/route-time-1.rst`).
+  wires before routing the whole level again. On trial s3's slice the held route of
+  the routed repair reached 0 violations, but the router's write-back then crashed
+  (signal 11) at 1,023 s, and the stage wrote nothing; an earlier record here said it
+  ran through with setup +17.7 ps and hold +6.8 ps, which was wrong. The cause was the
+  access points that the level's route had stored on held pins; the stages now clear
+  them before a held route (a three-net held route then ran clean). On clean-2's slice
+  an earlier form of it stalled in a stubborn-tiles pass. The retry path and the local
+  repair in this form have not run yet (`runs/route-time-1.rst`).
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
   violations sit in the densest logic (`runs/route-time-1.rst`).
