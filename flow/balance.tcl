@@ -10,6 +10,18 @@ proc sink_iterms {net} {
   return $sinks
 }
 
+# The clocks whose leaves a level balances, and the mean SS arrival of a clock's registers
+proc balanced_clock {clock} {
+  return [expr {![info exists ::env(CTS_LEAF_CLOCKS)] || $clock in $::env(CTS_LEAF_CLOCKS)}]
+}
+proc mean_ss_arrival {pins} {
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Leaves that the leaf balancing left late. The tree stage delays a leaf as a whole
 # with a chain of balance buffers, judged on placement parasitics, and the route can
 # leave such a leaf later than the eco stage's retap can mend, since its registers have
@@ -35,7 +47,7 @@ proc shorten_late_leaves {limit} {
   set block [ord::get_db_block]
   set removed {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {[info exists ::env(CTS_LEAF_CLOCKS)] && $clock ni $::env(CTS_LEAF_CLOCKS)} {
+    if {![balanced_clock $clock]} {
       continue
     }
     set arrivals [dict create]
@@ -131,3 +143,60 @@ proc shorten_late_leaves {limit} {
   return $removed
 }
 
+
+# Port registers that the route left early. The tree stage balances the leaves on
+# placement parasitics; on the routed wires the gated branches grow longer than the
+# free ones, so the mean arrival moves later and a free-running port register can fall
+# more than the sign-off bar before it (trial t2's route: desc3_valid_reg and egress lane
+# 3's skid_valid_reg 70.9 ps before the mean core_clk arrival at SS, cevt_ready_reg and
+# the event steer's in_valid_reg 60.1 ps, against the 55.6 ps that sign-off gives port
+# registers). The late side is mended by retapping and by shortening leaves; this
+# delays the early side.
+#
+# Each port register more than the limit before the mean gets leaf buffers of its own
+# ahead of its clock pin, one at a time and timed after each, until it lies within the
+# limit or has four. Returns the registers delayed.
+proc delay_early_port_registers {limit} {
+  set block [ord::get_db_block]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set names [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      dict set names [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+  }
+  set port_cells [port_register_cells $names]
+  set delayed {}
+  dict for {clock pins} $latencies {
+    if {![balanced_clock $clock]} {
+      continue
+    }
+    set mean [mean_ss_arrival $pins]
+    dict for {pin corners} $pins {
+      set arrival [sta::time_sta_ui [dict get $corners ss]]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {$arrival >= $mean - $limit || ![dict exists $port_cells [$inst getName]]} {
+        continue
+      }
+      set name [sta_pin_name $iterm]
+      set start $arrival
+      set count 0
+      set units [$block getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      while {$arrival < $mean - $limit && $count < 4} {
+        insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name [$inst getName]_early -net_name [$inst getName]_early
+        incr count
+        # time the change before reading the arrival again
+        sta::worst_slack_cmd max
+        set arrival [ss_arrival $name $clock]
+      }
+      puts [format "early: %s %.1f ps before the mean: %d leaf buffers of its own, now %.1f ps" \
+        $name [expr {$mean - $start}] $count [expr {$mean - $arrival}]]
+      lappend delayed [$inst getName]
+    }
+  }
+  return $delayed
+}

@@ -1,5 +1,6 @@
 # Routed repair
 source flow/repair.tcl
+source flow/balance.tcl
 open_routed route
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 
@@ -33,14 +34,10 @@ proc sink_count {net} {
 proc retap_late_registers {limit} {
   set moved 0
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {[info exists ::env(CTS_LEAF_CLOCKS)] && $clock ni $::env(CTS_LEAF_CLOCKS)} {
+    if {![balanced_clock $clock]} {
       continue
     }
-    set times {}
-    dict for {pin corners} $pins {
-      lappend times [sta::time_sta_ui [dict get $corners ss]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set mean [mean_ss_arrival $pins]
     dict for {pin corners} $pins {
       set arrival [sta::time_sta_ui [dict get $corners ss]]
       if {$arrival <= $mean + $limit} {
@@ -92,27 +89,36 @@ proc retap_late_registers {limit} {
   }
   return $moved
 }
+# Record the cells and the nets' pins before any edit, so that the retapped and delayed
+# registers' clock nets are routed again with the repair's nets, and keep the global
+# route's changes from here on
+set figures [routed_figures eco]
+set before [cell_record]
+set nets_before [net_record]
+global_route -start_incremental
 set retapped 0
+set shortened {}
+set delayed {}
 if {[info exists ::env(ECO_SKEW_LIMIT)]} {
   set retapped [retap_late_registers $::env(ECO_SKEW_LIMIT)]
   puts "eco: $retapped late registers moved to an earlier tap"
+  set shortened [shorten_late_leaves $::env(ECO_SKEW_LIMIT)]
+  puts "eco: [llength $shortened] balance buffers taken out of late leaves"
+  set delayed [delay_early_port_registers $::env(ECO_SKEW_LIMIT)]
+  puts "eco: [llength $delayed] early port registers delayed"
 }
 
 # Keep the routed database as it is when it has nothing to repair, since a repair
-# costs another pass of the detailed router over the whole level
-set figures [routed_figures eco]
-if {[dict get $figures met] && $retapped == 0} {
+# costs another pass of the detailed router
+if {[dict get $figures met] && $retapped == 0 && ![llength $shortened] && ![llength $delayed]} {
   keep_routed eco route [dict create router_violations 0 added_cells 0]
   exit
 }
-set before [cell_record]
-set nets_before [net_record]
 
 # Repair slew and setup with the routed parasitics, SLVT allowed for setup, then hold
 # Repair slew with the level's margin, or the local repair's where it sets none, since
-# the full reroute below lengthens nets again (route-2, and the clean slice run: a
-# buffer into about 100 pins 6 ps over the limit after routing)
-global_route -start_incremental
+# the route below lengthens nets again (route-2, and the clean slice run: a buffer into
+# about 100 pins 6 ps over the limit after routing)
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 } else {

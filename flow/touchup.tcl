@@ -9,7 +9,20 @@ source flow/balance.tcl
 open_routed eco
 
 set figures [routed_figures touchup]
-if {[dict get $figures met]} {
+# A level that balances its leaves also needs its port registers within the limit of
+# the mean arrival of each such clock (sign-off's bar is 5% of the period, 55.6 ps), or
+# the stage runs even though timing is met
+set skew_met 1
+if {[info exists ::env(PORT_SKEW_LIMIT)]} {
+  dict for {key value} [port_register_spread] {
+    if {[regexp {^(.*)_port_skew_ss_ps$} $key -> clock] && $clock in $::env(CTS_LEAF_CLOCKS)
+        && $value > $::env(PORT_SKEW_LIMIT)} {
+      puts "touchup: $clock port registers $value ps from the mean, over $::env(PORT_SKEW_LIMIT)"
+      set skew_met 0
+    }
+  }
+}
+if {[dict get $figures met] && $skew_met} {
   keep_routed touchup eco [dict create router_violations 0 added_cells 0 rerouted_nets 0]
   exit
 }
@@ -233,6 +246,8 @@ set ::high_nets {}
 if {[info exists ::env(ECO_SKEW_LIMIT)]} {
   set shortened [shorten_late_leaves $::env(ECO_SKEW_LIMIT)]
   puts "touchup: [llength $shortened] balance buffers taken out of late leaves"
+  set delayed [delay_early_port_registers $::env(ECO_SKEW_LIMIT)]
+  puts "touchup: [llength $delayed] early port registers delayed"
 }
 if {[dict get $figures setup] < 0} {
   set bypassed [bypass_hold_chains $::env(ROUTED_HOLD_FLOOR)]
