@@ -237,8 +237,13 @@ proc hold_nets {routed} {
         [$guide isJumper] [$guide isConnectedToTerm]]
       odb::dbGuide_destroy $guide
     }
+    # The router's write-back destroys the wire of every net it reads, special ones too
+    # (clean-3's routed repair of the slice: 18,084 held nets came back without wires).
+    # Keep each held net's wire detached from it meanwhile, and attach it again after.
+    set wire [$net getWire]
+    $wire detach
     $net setSpecial
-    lappend held [list $net $guides]
+    lappend held [list $net $guides $wire]
   }
   return $held
 }
@@ -256,11 +261,15 @@ proc clear_access_points {} {
 }
 proc release_nets {held} {
   foreach entry $held {
-    lassign $entry net guides
+    lassign $entry net guides wire
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer box congested jumper connected
       set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
@@ -350,6 +359,19 @@ proc violation_nets {drc} {
   }
   return [lmap name [dict keys $names] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
 }
+# Signal nets with two pins or more that have no wire
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 proc route_and_report {stage extra nets {high_nets {}}} {
   global_route -end_incremental
   route_high $high_nets
@@ -396,6 +418,10 @@ proc route_and_report {stage extra nets {high_nets {}}} {
   }
   set violations [router_violations $drc]
   puts "router violations: $violations"
+  set unwired [unwired_nets]
+  if {[llength $unwired]} {
+    error "$stage: [llength $unwired] nets with pins to join have no wire after the route, among them [lrange $unwired 0 4]"
+  }
   write_db $::env(BUILD_DIR)/$stage.odb
 
   set spef $::env(BUILD_DIR)/$stage.spef

@@ -9,9 +9,10 @@ alone. A stage whose time file is missing, or a summary that is missing, lacks a
 or has a line that does not parse, stops the script with an error: the table is never
 printed with a gap.
 
-    stage_table.py BUILD/LEVEL [--start 'YYYY-MM-DD HH:MM:SS'] [--title TEXT]
+    stage_table.py BUILD/LEVEL [--start 'YYYY-MM-DD HH:MM:SS'] [--through STAGE] [--title TEXT]
 
-With --start (UTC), each stage's end is also given as hours and minutes from it.
+With --start (UTC), each stage's end is also given as hours and minutes from it. With
+--through, the table ends at that stage (a run that stopped there).
 """
 import argparse
 import datetime
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("level_dir")
     parser.add_argument("--start")
     parser.add_argument("--title")
+    parser.add_argument("--through", choices=[stage for stage, _, _ in STAGES])
     args = parser.parse_args()
     start = None
     if args.start:
@@ -117,6 +119,8 @@ def main():
                 fail(f"{stage} ended before the given start")
             row.append(f"{minutes // 60}:{minutes % 60:02d}")
         rows.append(row)
+        if stage == args.through:
+            break
     title = args.title or f"Stages of {os.path.basename(os.path.normpath(args.level_dir))}"
     print(f".. list-table:: {title}")
     print("   :header-rows: 1")
