@@ -315,6 +315,14 @@ proc route_high {nets} {
 # wires, which it cannot move. The cells and nets involved are then routed as well and
 # the route runs again. After the level's retry count the stage routes the whole level
 # again on its guides.
+#
+# A second detailed route in one session stops with DRT-0218 (a guide not connected to
+# the design) on nets that route clean from the written database in a fresh session
+# (clean-3 record: trial s3's local repair and trial t2's routed repair, and a two-round
+# test on s3's routed repair). Until the retry runs in a session of its own, the levels
+# set ECO_ROUTE_RETRIES to 0 and give the first route the router's full 64 passes, and
+# with no retry left the stage stops rather than route the whole level in the same
+# session.
 proc detailed_route_logged {drc iterations} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1}]
@@ -406,6 +414,9 @@ proc route_and_report {stage extra nets {high_nets {}}} {
       set names [violation_nets $drc]
       set reason "$violations violations left beside the held wires"
       set routed $names
+    }
+    if {$::env(ECO_ROUTE_RETRIES) == 0} {
+      error "$stage: $reason, and the level allows no retry in this session"
     }
     if {$retries >= $::env(ECO_ROUTE_RETRIES)} {
       route_whole_level $stage $drc "$reason after $retries retries"
