@@ -164,9 +164,11 @@ had also stopped with, and the same route ran clean with the stored access point
 taken off first (9,973 of them). The stages now clear them before each held route
 (91d7ef5). The whole stage has not yet run again in this form on the slice.
 
-The stages now route with the other nets held, retry around what is left up to four
-times, and route the whole level again with a log line saying why only after that.
-The retry path has not run yet, and the local repair stage has not run in this form.
+The stages then routed with the other nets held, retried around what was left up to
+four times, and routed the whole level again with a log line saying why only after
+that. Later trials (``runs/clean-3.rst``) found that the held route destroyed the held
+nets' wires (fixed in 91ad8f9) and that a retry, as a second detailed route in one
+session, stops with DRT-0218; the levels now allow no retry.
 
 The SDC is now read once the routed parasitics are in, in every routed stage. The
 routed repair of clean-2's slice then saw setup +15.0 ps and hold -0.2 ps, the same as

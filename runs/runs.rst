@@ -194,7 +194,7 @@ their hold figures are not repaired and say little. Area is the outline.
    * - s3
      - ``stq_slice``
      - flow as landed with route-time-1, from global placement on clean-2's netlist (``runs/route-time-1.rst``)
-     - detailed route; the routed repair (69061e5) crashed in the router's write-back and wrote nothing
+     - routed repair: at 69061e5 it crashed in the router's write-back and wrote nothing; at 91ad8f9 it ran clean (``runs/clean-3.rst``); the local repair's retry stopped with DRT-0218
      - +16.1 (route stage)
      - 0
      - -0.7 (route stage)
@@ -204,10 +204,20 @@ their hold figures are not repaired and say little. Area is the outline.
    * - t2
      - ``stq_top``
      - same flow, on clean-2's slice views (``runs/route-time-1.rst``)
-     - detailed route (routed repair not run)
+     - detailed route; the routed repair at f12cdde and 91ad8f9 stopped in its retry with DRT-0218 (``runs/clean-3.rst``)
      - +18.4 (route stage)
      - 0
      - -33.6 (route stage)
      - 0
      - 0 (router)
      - 187.6 x 389.1
+   * - clean-3
+     - ``stq_slice``
+     - 91d7ef5, ``make signoff`` in a fresh clone from an empty build folder (``runs/clean-3.rst``)
+     - routed repair, which left 18,084 nets without wires; stopped in the local repair
+     - +20.8 (route stage)
+     - 0
+     - +0.5 (route stage)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8

@@ -39,11 +39,17 @@ f5b9970.
 release 1.1 (a whole build in one pass within five hours, and hold of at least +6 ps at
 the top) changed the global route's layer adjustments, the placement padding, the
 routed repair stages (they now route only what they changed, with the other nets
-held), the order in which those stages read the SDC, the top's hold margins, and the
-order of `make signoff`. These changes were judged on trial runs only
-(`runs/route-time-1.rst`): the detailed routes took 26% (slice) and 34% (top) less
-processor time, but no trial reached the final stage, and no `make signoff` has run
-on this flow. The next step is that clean run.
+held), the order in which those stages read the SDC, the top's hold margins, the
+routed repair's clock balance, and the order of `make signoff`. These changes were
+judged on trial runs (`runs/route-time-1.rst`, `runs/clean-3.rst`): the detailed
+routes took 26% (slice) and 34% (top) less processor time.
+
+The first attempt at the one-pass clean run, clean-3 at 91d7ef5 (`runs/clean-3.rst`),
+did not reach the top: the held route of the slice's routed repair left 18,084 nets
+without wires, because the router's write-back destroys the wires of the nets that it
+holds, and the run was stopped. That fault is fixed (91ad8f9), as is the top's
+port-register skew that trial t2 showed after its route (f12cdde); no clean run has
+yet run on the fixed flow.
 
 ## Targets
 
@@ -96,9 +102,11 @@ Open items of the release, none of which fails a check: the known weaknesses bel
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
   on a scan input inside the top (`u_host_slave.g_queue[1].entry_address[8]_reg` to
   `decode_post_data[30]_reg/SI`). A rebuild may move it by a few picoseconds.
-- The clean run is a chain over four flow commits, as said under Status; no single
-  pass from an empty folder at one commit has been run; it would take more than ten
-  hours at the pinned thread counts.
+- Release 1.0's clean run is a chain over four flow commits, as said under Status. No
+  single pass from an empty folder at one commit has run through: clean-3's slice alone
+  took 2 h 29 min to its routed repair (its detailed route 119 minutes beside a trial),
+  so the five-hour target for both levels and the checks is not shown
+  (`runs/clean-3.rst`).
 - Global route's estimated parasitics have no coupling. The 150 um wire bound at
   global route (7b3ba03) buffers long nets before routing; clean-2's detailed route
   still left 11 slew pins of one net up to 3.5 ps over the limit, which the routed
@@ -113,28 +121,36 @@ Open items of the release, none of which fails a check: the known weaknesses bel
 - The tree stage balances leaves on estimated parasitics, and the route can leave a
   leaf more than 55.6 ps late (clean-2: the host slave's data registers, 57 to 61 ps).
   The local repair takes balance buffers out of such a leaf by their predicted delay.
-  It runs only when the level misses setup, hold or slew, since the stage keeps a
+  It runs only when the level misses setup, hold or slew, or (at the top, since
+  f12cdde) has port registers more than 48 ps from the mean, since the stage keeps a
   database that meets those as it is.
-- The routed repair and local repair now route only the nets they changed, with every
-  other net held as fixed wiring, and retry around violations left against the held
-  wires before routing the whole level again. On trial s3's slice the held route of
-  the routed repair reached 0 violations, but the router's write-back then crashed
-  (signal 11) at 1,023 s, and the stage wrote nothing; an earlier record here said it
-  ran through with setup +17.7 ps and hold +6.8 ps, which was wrong. The cause was the
-  access points that the level's route had stored on held pins; the stages now clear
-  them before a held route (a three-net held route then ran clean). On clean-2's slice
-  an earlier form of it stalled in a stubborn-tiles pass. The retry path and the local
-  repair in this form have not run yet (`runs/route-time-1.rst`).
+- The routed repair and local repair route only the nets they changed, with every
+  other net held as fixed wiring. Two faults of that held route were found and fixed
+  this way: the access points stored on held pins stopped the router's write-back
+  (91d7ef5), and the write-back destroyed the held nets' wires (clean-3's slice lost
+  18,084; 91ad8f9, which also makes the stage stop on a net left without a wire). A
+  second detailed route in one session stops with DRT-0218, so the retry around
+  leftover violations and the whole-level fallback cannot run as written: the levels
+  now allow no retry, give the held route the router's 64 passes, and stop the stage
+  if it leaves a violation (`runs/clean-3.rst`). Trial s3's routed repair ran clean
+  this way, but its local repair kept 3 violations against held wires through 33 of
+  its 64 passes, so `make signoff` can stop there until a route in which neighbouring
+  wires may move runs in a session of its own. The top's routed repair has not yet
+  finished with these settings.
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
   violations sit in the densest logic (`runs/route-time-1.rst`).
 - Removing balance buffers from late leaves at global route stopped the stage
-  (EST-0104, then GRT-0183) and was taken out; the local repair still does it after
-  the route. The top's trial t2 had its core port registers 70.9 ps from the mean
-  after the detailed route.
+  (EST-0104, then GRT-0183) and was taken out. The top's trial t2 had its core port
+  registers 70.9 ps from the mean after the detailed route (early free-running valid
+  registers, late event-steer data registers), over sign-off's 55.6 ps. The routed
+  repair now shortens late leaves and delays early port registers before its repair
+  (44.3 ps on t2's database before routing), and the local repair runs when they lie
+  more than 48 ps off (f12cdde); no trial has reached sign-off with it.
 - The top's hold margins were raised to the slice's (8, 8 and 6 ps). In trial t2 the
   tree stage's hold repair ran out of buffers and the detailed route left -33.6 ps at
-  FF; the routed repairs that must mend it have not run on this flow.
+  FF; t2's routed repair put in 510 cells for it (hold buffers mostly, estimated +8 ps
+  after), but its route has not yet run through (`runs/clean-3.rst`).
 - The slice's completion tracking is placed in the west of the slice, while the
   specification's floorplan list puts it in the east strip with the output
   registers (seen in `runs/units-clean-2-slice.png`).
