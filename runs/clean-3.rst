@@ -198,3 +198,21 @@ global route (two rounds of hold repair, 1,028 and 834 buffers) and 80 minutes f
 detailed route. Together with the routed repairs, the top's sign-off run and the
 project's checks, one pass cannot fit in five hours at these route times; the target
 stays open after this first attempt.
+
+Leftover violations: the stop, and a route with the neighbours free
+-------------------------------------------------------------------
+
+The local repair of s3 was run once more with 10 passes and a scratch copy of the
+stage's script that writes the database before it stops: it left 3 violations after
+the tenth pass (2,456, 349, 291, 19, 5, 5, 3, 3, 3, 3) and stopped with ``touchup: 3
+violations left beside the held wires, and the level allows no retry in this
+session``, as a44dfc5 intends.
+
+On that database, in a fresh session at 12 threads, the 156 nets around the three
+violations had their wires taken off and the router ran on the level with every other
+wire kept as ordinary routing, free to move. Its first pass took 16 minutes and left
+4,572 violations: the router reworks every tile whose wires it may move, as the
+incremental trial of clean-1 found. The run was left going when this record was
+written, so whether and when it ends clean is not known. A route with the neighbours
+free is therefore not a quick fallback either; a fallback that frees only the wires
+within a small window around each violation is the next thing to try.
