@@ -433,8 +433,12 @@ database keeps it unchanged when setup, hold and slew are met, and otherwise rep
 and routes again only the nets whose pins it changed, on the other nets' wires. A
 local repair stage then mends what that pass left (slew with a 5% margin, setup and
 hold) in the same way. Where the router stops on a pin of an untouched cell without an
-access point, the nets of that cell are routed again with the changed ones, up to four
-times, before the stage routes the whole level again and says so in its log.
+access point, the nets of that cell are routed again with the changed ones; where it
+leaves violations against held wires after its 24 passes, the nets of the cells under
+them and every net with a wire within 2 um of one are routed again with the rest held.
+Each such route runs in a fresh OpenROAD session on the database written before it,
+since a second detailed route in one session stops with DRT-0218 (clean-3). Two are
+allowed; the stage stops, and says so in its log, if violations remain after them.
 
 The global route takes 0.6 of M2's capacity, 0.45 of M3's, 0.3 of M4's and 0.2 of the
 layers above, so that it leaves M2 and M3 room for pin access, and every stage that

@@ -9,7 +9,8 @@ STAMP := $(PYTHON) flow/stamp.py
 # Pin the thread count, so that every run repeats exactly. The detailed router takes
 # twelve, since it is most of a level's run time and runs alone.
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
-ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
+ROUTE_THREADS := 12
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 ODB_PYTHON := openroad -python -no_splash -exit
 export YOSYS_MAX_THREADS := 8
 
@@ -60,7 +61,7 @@ stq_slice_SCAN := SCAN_CHAINS="core_clk:0-7 ring_clk:8" SCAN_LIMIT=600
 stq_slice_CLOCK := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   CTS_BLOCKS= CTS_BLOCK_PINS= CTS_BLOCK_INSERTION= CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_ROUNDS=8 CTS_LEAF_REACH=15 HOLD_MARGIN=8 ECO_HOLD_MARGIN=8 ROUTED_HOLD_FLOOR=6
-stq_slice_ROUTE := LAYER_ADJUSTMENTS="M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2" GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 ECO_ROUTE_RETRIES=0 ECO_ROUTE_REACH=1.0 ECO_ROUTE_ITERATIONS=64
+stq_slice_ROUTE := LAYER_ADJUSTMENTS="M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2" GR_SLEW_MARGIN=10 TOUCHUP_SLEW_MARGIN=5 ECO_ROUTE_REACH=1.0 ECO_ROUTE_ITERATIONS=24 ECO_FRESH_ROUTES=2 ECO_FRESH_WINDOW=2.0
 stq_slice_PLAN :=
 stq_slice_GRID :=
 stq_slice_LAST := touchup
@@ -88,7 +89,7 @@ stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_
   CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
   CTS_MAX_WIRE=100 HOLD_MARGIN=8 HOLD_SETUP_MARGIN=30 ECO_HOLD_MARGIN=8 ROUTED_HOLD_FLOOR=6 ECO_SKEW_LIMIT=40 PORT_SKEW_LIMIT=48 ECO_SLEW_MARGIN=5
-stq_top_ROUTE := LAYER_ADJUSTMENTS="M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2" GR_SLEW_MARGIN=10 GR_MAX_WIRE=150 ECO_ROUTE_RETRIES=0 ECO_ROUTE_REACH=1.0 ECO_ROUTE_ITERATIONS=64 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
+stq_top_ROUTE := LAYER_ADJUSTMENTS="M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2" GR_SLEW_MARGIN=10 GR_MAX_WIRE=150 ECO_ROUTE_REACH=1.0 ECO_ROUTE_ITERATIONS=24 ECO_FRESH_ROUTES=2 ECO_FRESH_WINDOW=2.0 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
 # The top's plan for the nets that cross the slice column: one driver for each slice on
 # nets into several slices, a strong driver for the far side of each crossing net, and
 # no M2 or M3 in the channels
@@ -122,12 +123,13 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
 define openroad_stage
 $$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl flow/repair.tcl flow/cuts.tcl flow/balance.tcl \
-	  $$(if $$(filter global_route eco touchup,$(2)),$$($(1)_PLAN)) $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS)
+	  $$(if $$(filter global_route eco touchup,$(2)),$$($(1)_PLAN)) $$(if $$(filter eco touchup,$(2)),flow/reroute.tcl) \
+	  $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS) $$(if $$(filter route eco touchup,$(2)),ROUTE_THREADS=$$(ROUTE_THREADS))
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
 	@echo "== $(1): $(4)"
 	@/usr/bin/time -f "$(1) $(2): %e s" -o $$(@D)/logs/$(2).time \
-	  env $$($(1)_SETTINGS) INPUT=$(3) $$(if $$(filter route eco touchup,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
+	  env $$($(1)_SETTINGS) INPUT=$(3) ROUTE_THREADS=$$(ROUTE_THREADS) $$(if $$(filter route eco touchup,$(2)),$$(ROUTE_OPENROAD),$$(OPENROAD)) -log $$(@D)/logs/$(2).log flow/$(2).tcl
 	@cat $$(@D)/logs/$(2).time
 endef
 

@@ -3,7 +3,11 @@ source flow/cuts.tcl
 
 # Open a routed database of this level, timed on its extracted parasitics
 proc open_routed {stage} {
-  read_db $::env(BUILD_DIR)/$stage.odb
+  open_level $::env(BUILD_DIR)/$stage.odb
+  time_routed $::env(BUILD_DIR)/$stage.spef
+}
+proc open_level {db} {
+  read_db $db
   source flow/libs.tcl
   pad_cells
   source flow/report.tcl
@@ -16,7 +20,6 @@ proc open_routed {stage} {
   }
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  time_routed $::env(BUILD_DIR)/$stage.spef
 }
 
 # Time the level on a SPEF, with the SDC read once the parasitics are in. The port
@@ -83,18 +86,6 @@ proc legalize_changed {stage before} {
   global_connect
   puts "$stage: [llength $touched] cells added or resized"
   return $touched
-}
-
-# Take the wires off every signal net, keeping the guides, and return their count
-proc unroute_all {} {
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
-  }
-  return $nets
 }
 
 # Each signal net's pins, so that only the nets that repair changes are routed again
@@ -312,34 +303,38 @@ proc route_high {nets} {
 #
 # The router can stop on a pin of an untouched cell beside a new one that it finds
 # without an access point (DRT-1231, route-3), or leave violations against the held
-# wires, which it cannot move. The cells and nets involved are then routed as well and
-# the route runs again. After the level's retry count the stage routes the whole level
-# again on its guides.
+# wires, which it cannot move (clean-3 record: trial s3's local repair held at 3 to 5
+# violations through 33 passes, two M3 spacings and one M2 short against held wires).
+# The nets involved, and every net with a wire within ECO_FRESH_WINDOW um of a
+# violation, are then routed again with the rest held.
 #
 # A second detailed route in one session stops with DRT-0218 (a guide not connected to
 # the design) on nets that route clean from the written database in a fresh session
 # (clean-3 record: trial s3's local repair and trial t2's routed repair, and a two-round
-# test on s3's routed repair). Until the retry runs in a session of its own, the levels
-# set ECO_ROUTE_RETRIES to 0 and give the first route the router's full 64 passes, and
-# with no retry left the stage stops rather than route the whole level in the same
-# session.
+# test on s3's routed repair). Each further route therefore runs in a fresh OpenROAD
+# session on the database written before it (fresh_route, flow/reroute.tcl), up to
+# ECO_FRESH_ROUTES of them; that session finishes the stage. With none left the stage
+# stops. A whole-level route, which clean-3 showed too slow for a held net's fallback
+# (4,572 violations after a 16-minute first pass), is no longer taken.
 proc detailed_route_logged {drc iterations} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1}]
   return [list $failed [utl::teeStringEnd]]
 }
-proc route_whole_level {stage drc reason} {
-  puts "$stage: $reason: routing the whole level again"
-  puts "$stage: [unroute_all] nets to route again"
-  lassign [detailed_route_logged $drc 64] failed messages
-  if {$failed} {
-    error "$stage: the detailed router stopped on the whole level (see the log above)"
-  }
-}
 # The nets that a router report names, and those of the cells under its violations
+proc violation_boxes {drc} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set handle [open $drc]
+  set report [read $handle]
+  close $handle
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int(round($value * $units))}}]
+  }
+  return $boxes
+}
 proc violation_nets {drc} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set handle [open $drc]
   set report [read $handle]
   close $handle
@@ -348,14 +343,11 @@ proc violation_nets {drc} {
     dict set names [string range $name 4 end] 1
   }
   set cells {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
-    set x0 [expr {int($x0 * $units)}]
-    set y0 [expr {int($y0 * $units)}]
-    set x1 [expr {int($x1 * $units)}]
-    set y1 [expr {int($y1 * $units)}]
+  foreach box [violation_boxes $drc] {
+    lassign $box x0 y0 x1 y1
     foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set cell_box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$cell_box xMax] >= $x0 && [$cell_box xMin] <= $x1 && [$cell_box yMax] >= $y0 && [$cell_box yMin] <= $y1} {
         lappend cells $inst
       }
     }
@@ -366,6 +358,42 @@ proc violation_nets {drc} {
     }
   }
   return [lmap name [dict keys $names] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
+}
+# Signal nets with a wire shape within a reach (um) of one of the boxes
+proc nets_near_boxes {boxes reach} {
+  set block [ord::get_db_block]
+  set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    $itr begin [$net getWire]
+    while {!$near && [$itr getNextPath $path]} {
+      while {!$near && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 # Signal nets with two pins or more that have no wire
 proc unwired_nets {} {
@@ -380,55 +408,71 @@ proc unwired_nets {} {
   }
   return $names
 }
+# Route the named nets with the rest held. Returns the router's violation count, or the
+# nets to route as well where it stopped on a pin without an access point, and the
+# reason to route again.
+proc held_route {stage routed} {
+  set drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt
+  set block [ord::get_db_block]
+  set held [hold_nets $routed]
+  puts "$stage: [llength $routed] nets to route, [llength $held] held, [clear_access_points] stored access points cleared"
+  lassign [detailed_route_logged $drc $::env(ECO_ROUTE_ITERATIONS)] failed messages
+  release_nets $held
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $messages -> pin]} {
+      error "$stage: the detailed router stopped (see the log above)"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "$stage: the router names $pin, whose cell is not in the database"
+    }
+    # the router stopped before writing back: the whole set is routed again
+    return [list -1 [lsort -unique [concat $routed [signal_nets $inst]]] "$pin has no access point"]
+  }
+  set violations [router_violations $drc]
+  if {$violations == 0} {
+    return [list 0 {} {}]
+  }
+  set names [lsort -unique [concat [violation_nets $drc] [nets_near_boxes [violation_boxes $drc] $::env(ECO_FRESH_WINDOW)]]]
+  return [list $violations $names "$violations violations left beside the held wires"]
+}
+# Write the database and the nets to route, and route them in a fresh session, which
+# then finishes the stage
+proc fresh_route {stage round names reason extra} {
+  if {$round > $::env(ECO_FRESH_ROUTES)} {
+    error "$stage: $reason after [expr {$round - 1}] routes in fresh sessions"
+  }
+  puts "$stage: $reason: [llength $names] nets routed again in fresh session $round"
+  set base $::env(BUILD_DIR)/${stage}_fresh$round
+  write_db $base.odb
+  set handle [open $base.txt w]
+  puts $handle [list $names $extra]
+  close $handle
+  # the stage's own pinned thread count
+  set threads $::env(ROUTE_THREADS)
+  set ::env(FRESH_STAGE) $stage
+  set ::env(FRESH_ROUND) $round
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit \
+    -log $::env(BUILD_DIR)/logs/${stage}_fresh$round.log flow/reroute.tcl >@ stdout 2>@ stderr
+  puts "$stage: finished by fresh session $round"
+}
 proc route_and_report {stage extra nets {high_nets {}}} {
   global_route -end_incremental
   route_high $high_nets
-  set reports $::env(BUILD_DIR)/reports
-  set drc $reports/${stage}_drc.rpt
-  set block [ord::get_db_block]
   set routed [lsort -unique [concat $nets $high_nets]]
-  set retries 0
-  set whole 0
-  while {1} {
-    set held [hold_nets $routed]
-    puts "$stage: [llength $routed] nets to route, [llength $held] held, [clear_access_points] stored access points cleared"
-    lassign [detailed_route_logged $drc $::env(ECO_ROUTE_ITERATIONS)] failed messages
-    release_nets $held
-    if {$failed} {
-      if {![regexp {Pin (\S+) does not have access point} $messages -> pin]} {
-        error "$stage: the detailed router stopped (see the log above)"
-      }
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "$stage: the router names $pin, whose cell is not in the database"
-      }
-      set names [signal_nets $inst]
-      set reason "$pin has no access point"
-      set routed [lsort -unique [concat $routed $names]]
-    } else {
-      set violations [router_violations $drc]
-      if {$violations == 0} {
-        break
-      }
-      # route only the nets around the violations again, with the new wires held too
-      set names [violation_nets $drc]
-      set reason "$violations violations left beside the held wires"
-      set routed $names
-    }
-    if {$::env(ECO_ROUTE_RETRIES) == 0} {
-      error "$stage: $reason, and the level allows no retry in this session"
-    }
-    if {$retries >= $::env(ECO_ROUTE_RETRIES)} {
-      route_whole_level $stage $drc "$reason after $retries retries"
-      set whole 1
-      break
-    }
-    unroute_nets $names
-    incr retries
-    puts "$stage: $reason: [llength $names] nets around it routed as well ($retries)"
+  lassign [held_route $stage $routed] violations names reason
+  if {$violations != 0} {
+    fresh_route $stage 1 $names $reason $extra
+    return
   }
-  set violations [router_violations $drc]
+  finish_routed $stage $extra 0
+}
+proc finish_routed {stage extra round} {
+  set violations [router_violations $::env(BUILD_DIR)/reports/${stage}_drc.rpt]
   puts "router violations: $violations"
+  if {$violations != 0} {
+    error "$stage: $violations router violations left"
+  }
   set unwired [unwired_nets]
   if {[llength $unwired]} {
     error "$stage: [llength $unwired] nets with pins to join have no wire after the route, among them [lrange $unwired 0 4]"
@@ -438,8 +482,7 @@ proc route_and_report {stage extra nets {high_nets {}}} {
   set spef $::env(BUILD_DIR)/$stage.spef
   extract_with_cuts $spef
   time_routed $spef
-  report_stage $stage [dict merge [dict create router_violations $violations route_retries $retries \
-    whole_level_routed $whole] $extra]
+  report_stage $stage [dict merge [dict create router_violations $violations fresh_routes $round] $extra]
 }
 
 # Size up the drivers of the nets whose slew is within a margin of its limit, on the

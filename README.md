@@ -130,13 +130,17 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   (91d7ef5), and the write-back destroyed the held nets' wires (clean-3's slice lost
   18,084; 91ad8f9, which also makes the stage stop on a net left without a wire). A
   second detailed route in one session stops with DRT-0218, so the retry around
-  leftover violations and the whole-level fallback cannot run as written: the levels
-  now allow no retry, give the held route the router's 64 passes, and stop the stage
-  if it leaves a violation (`runs/clean-3.rst`). Trial s3's routed repair ran clean
-  this way, but its local repair kept 3 violations against held wires through 33 of
-  its 64 passes, so `make signoff` can stop there until a route in which neighbouring
-  wires may move runs in a session of its own. The top's routed repair has not yet
-  finished with these settings.
+  leftover violations and the whole-level fallback could not run in the stage's own
+  session (`runs/clean-3.rst`); the whole-level fallback is gone. Trial s3's routed repair
+  ran clean, but its local repair kept 3 violations against held wires through 33
+  passes. The retry now runs in a fresh session on the written database: the nets of
+  the cells under each violation and every net with a wire within 2 um of one are
+  routed again with the rest held, at most twice, and the stage stops if violations
+  remain. The mechanism was tried on a small routed block (a third of its nets taken
+  off, one router pass in the first session: 8 violations left, 0 after the fresh
+  session; and seen to stop with violations left after its last fresh session); it
+  has not yet met a leftover violation in this design. The top's routed repair has
+  not yet finished with these settings.
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
   violations sit in the densest logic (`runs/route-time-1.rst`).
