@@ -221,3 +221,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router)
      - 146.9 x 91.8
+   * - clean-4
+     - ``stq_slice``
+     - 0783e60, ``make signoff`` in a fresh clone from an empty build folder (``runs/clean-4.rst``)
+     - final (local repair cleared by one fresh session); stopped at the session's landing time in the slice's sign-off run
+     - +12.9 (final stage)
+     - 0
+     - +5.7 (final stage)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8

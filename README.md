@@ -48,8 +48,16 @@ The first attempt at the one-pass clean run, clean-3 at 91d7ef5 (`runs/clean-3.r
 did not reach the top: the held route of the slice's routed repair left 18,084 nets
 without wires, because the router's write-back destroys the wires of the nets that it
 holds, and the run was stopped. That fault is fixed (91ad8f9), as is the top's
-port-register skew that trial t2 showed after its route (f12cdde); no clean run has
-yet run on the fixed flow.
+port-register skew that trial t2 showed after its route (f12cdde).
+
+The second attempt, clean-4 at 0783e60 (`runs/clean-4.rst`), ran on a new machine on
+which the same stages took 1.7 to 2.3 times as long, and was stopped at the session's
+landing time, with the slice through its final stage (5 h 07 min from the start) and
+its sign-off run and the top's placement under way: the slice's detailed route alone
+took 200 minutes, 73 of them for its last six violations. Its routed repair ran clean
+with every held wire kept, and its local repair's two leftover violations were cleared
+by a fresh session. **No clean run has reached sign-off on the current flow, and the
+five-hour target is missed after two attempts.**
 
 ## Targets
 
@@ -99,6 +107,10 @@ Open items of the release, none of which fails a check: the known weaknesses bel
 
 ## Known weaknesses
 
+- The local repair does not judge its result against the level's hold floor after
+  its route: on clean-4's slice it repaired hold to +8.0 ps, and the route and
+  extraction left +5.7 ps at FF, under the floor of 6 ps, which the final stage carried
+  on (`runs/clean-4.rst`).
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
   on a scan input inside the top (`u_host_slave.g_queue[1].entry_address[8]_reg` to
   `decode_post_data[30]_reg/SI`). A rebuild may move it by a few picoseconds.
@@ -106,7 +118,8 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   single pass from an empty folder at one commit has run through: clean-3's slice alone
   took 2 h 29 min to its routed repair (its detailed route 119 minutes beside a trial),
   so the five-hour target for both levels and the checks is not shown
-  (`runs/clean-3.rst`).
+  (`runs/clean-3.rst`). Clean-4, on a slower machine, took 3 h 36 min to the end of
+  the slice's detailed route alone (`runs/clean-4.rst`).
 - Global route's estimated parasitics have no coupling. The 150 um wire bound at
   global route (7b3ba03) buffers long nets before routing; clean-2's detailed route
   still left 11 slew pins of one net up to 3.5 ps over the limit, which the routed
@@ -138,12 +151,17 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   routed again with the rest held, at most twice, and the stage stops if violations
   remain. The mechanism was tried on a small routed block (a third of its nets taken
   off, one router pass in the first session: 8 violations left, 0 after the fresh
-  session; and seen to stop with violations left after its last fresh session); it
-  has not yet met a leftover violation in this design. The top's routed repair has
+  session; and seen to stop with violations left after its last fresh session); on
+  clean-4's slice the local repair's held route stuck at 2 violations, and one fresh
+  session routed the 354 nets around them clean in 15 minutes (`runs/clean-4.rst`). The top's routed repair has
   not yet finished with these settings.
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
-  violations sit in the densest logic (`runs/route-time-1.rst`).
+  violations sit in the densest logic (`runs/route-time-1.rst`). On clean-4's slice
+  the route's passes 1 and 2 took longer than its first (41 and 36 minutes against
+  25), and its last three passes took 73 minutes for six violations, the
+  stubborn-tile pass 52 of them (`runs/clean-4.rst`); ending the route earlier and
+  routing the nets around its leftovers with the rest held is not yet tried.
 - Removing balance buffers from late leaves at global route stopped the stage
   (EST-0104, then GRT-0183) and was taken out. The top's trial t2 had its core port
   registers 70.9 ps from the mean after the detailed route (early free-running valid
