@@ -189,9 +189,14 @@ On its extraction: setup +12.9 ps at SS, hold +5.7 ps at FF, core_clk port skew
 **A weakness the local repair shows:** its hold repair reached +8.0 ps before the
 route, and the route and extraction took it back to +5.7 ps, under the level's floor
 of 6 ps (``ROUTED_HOLD_FLOOR``). The stage does not judge its own result against the
-floor after the route, so the final stage carried +5.7 ps on. Whether sign-off's
-reading at FF meets the hold bar was not seen: the slice's sign-off run was stopped
-with the run.
+floor after the route, so the final stage carried +5.7 ps on. The slice's sign-off run
+(``signoff run signoff/stq_slice.toml --record -j 3``, started by ``make signoff`` once
+the slice's views were built) was stopped with the run after 21 minutes, so it gave
+**no SIGNOFF verdict**. The checks that had ended by then all passed: size, structure,
+design, equiv, lvs, placement, grid, rtl, crossings, parasitics, electrical (13 of 13),
+slack (36 of 36) and corners (11 of 11). The rest (among them drc, ir, clocks,
+mutants, gatesim and the record) had not ended. Its hold figure at FF was not read
+before the stop.
 
 What this attempt shows
 -----------------------
