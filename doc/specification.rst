@@ -440,6 +440,13 @@ Each such route runs in a fresh OpenROAD session on the database written before 
 since a second detailed route in one session stops with DRT-0218 (clean-3). Two are
 allowed; the stage stops, and says so in its log, if violations remain after them.
 
+The level's own detailed route ends after its fifth pass (pass 4) and routes what is
+left the same way: the nets of the cells under each violation and every net with a
+wire within 2 um of one, with the rest held, in a fresh session. Clean-4's slice had
+six violations left after pass 4, at 136 minutes, and took 60 more minutes in passes 5
+and 6 to clear them, 52 of them in the router's stubborn-tiles pass; a fresh session
+of its local repair routed the 354 nets around two leftovers in 15 minutes.
+
 The global route takes 0.6 of M2's capacity, 0.45 of M3's, 0.3 of M4's and 0.2 of the
 layers above, so that it leaves M2 and M3 room for pin access, and every stage that
 places cells keeps one free site on either side of the cells whose pins the router
