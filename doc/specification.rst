@@ -489,6 +489,22 @@ six hold buffers on ``desc0_ready`` ahead of the OR gate whose other branch feed
 egress lane 0's clock gate, which then missed setup by 29.9 ps), so a hold buffer must
 go on the branch of the hold-critical register, not ahead of such a fork.
 
+On a routed database the resizer's hold repair estimates again the parasitics of each
+net that it examines, even where it then changes nothing, and its estimate can exceed
+the extracted wire. On clean-4's slice it estimated the scan net into
+``u_output.buffer_data[193]_reg/SI`` at 3.09 fF, which the extraction gives 1.81 fF,
+counted the endpoint at +9.2 ps, and left it; the routed repair and the local repair
+each reported +8.0 ps, and each left +5.7 ps at FF after its route, on that path. Both
+routed repairs therefore read the endpoints under the repair margin on the extracted
+parasitics before they change anything, with the nets and cells of each one's worst
+path and the nets of its cell. After the resizer's repair, an endpoint whose path it
+left as it was still has that slack, and gets BUFx2 hold buffers of its own at its
+pin, one at a time, up to four, while setup at the endpoint stays met. Tried on
+clean-4's routed repair database with the local repair's steps: the resizer inserted
+19 hold buffers, and three endpoints (``u_output.buffer_data[193]_reg/SI`` at 5.7 ps,
+``u_output.buffer_data[73]_reg/SI`` at 6.1 ps and ``desc_data[114]_reg/SI`` at 7.0 ps)
+took one buffer each.
+
 Test
 ----
 

@@ -95,6 +95,7 @@ proc retap_late_registers {limit} {
 set figures [routed_figures eco]
 set before [cell_record]
 set nets_before [net_record]
+set shortfalls [hold_shortfalls $::env(ECO_HOLD_MARGIN)]
 global_route -start_incremental
 set retapped 0
 set shortened {}
@@ -130,6 +131,7 @@ set_dont_use $slvt_cells
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} {
   puts "eco: hold repair stopped early ($message)"
 }
+puts "eco: [buffer_hold_shortfalls eco $shortfalls $before $nets_before $::env(ECO_HOLD_MARGIN)] hold buffers at endpoints that the repair left short"
 
 set touched [legalize_changed eco $before]
 

@@ -634,3 +634,134 @@ proc size_for_slew {stage margin rounds} {
   }
   return [lsort -unique $resized]
 }
+
+# Hold that the resizer's repair leaves short on a routed database
+#
+# The resizer estimates again the parasitics of each net that its hold repair examines,
+# even where it changes nothing, and its estimate can exceed the extracted wire: on
+# clean-4's slice it gave the scan net into u_output.buffer_data[193]_reg/SI 3.09 fF
+# where the extraction gives 1.81 fF, so it counted that endpoint at +9.2 ps and left it
+# without a buffer. The routed repair and the local repair each reported hold +8.0 ps,
+# and each left +5.7 ps at FF on that path after its route. The endpoints under the
+# margin are therefore read on the extracted parasitics before any repair, with the nets
+# and cells of their worst path and the nets of the endpoint's cell; after the repair,
+# each endpoint whose path the repair left as it was still has that slack, and gets hold
+# buffers of its own at its pin, one at a time, while setup at the endpoint stays met.
+proc pin_net_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+proc hold_shortfalls {margin} {
+  set block [ord::get_db_block]
+  set shortfalls [dict create]
+  foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set pins [lmap point [get_property $path_end points] {get_property $point pin}]
+      set endpoint [get_full_name [lindex $pins end]]
+      set slack [get_property $path_end slack]
+      if {[dict exists $shortfalls $endpoint] && [lindex [dict get $shortfalls $endpoint] 0] <= $slack} {
+        continue
+      }
+      set nets {}
+      set cells {}
+      foreach pin $pins {
+        set name [pin_net_name $pin]
+        if {$name ne ""} {
+          lappend nets $name
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+          lappend cells [[$iterm getInst] getName]
+        }
+      }
+      set iterm [sta::sta_to_db_pin [lindex $pins end]]
+      if {$iterm ne "" && $iterm ne "NULL"} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [[$other getNet] getName]
+          }
+        }
+      }
+      dict set shortfalls $endpoint [list $slack [lsort -unique $nets] [lsort -unique $cells]]
+    }
+  }
+  return $shortfalls
+}
+# The worst slack of one endpoint at SS and FF, setup (max) or hold (min)
+proc endpoint_slack {pin min_max} {
+  set worst {}
+  foreach scene {ss ff} {
+    foreach path_end [find_timing_paths -path_delay $min_max -scenes $scene -to [get_pins $pin] -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "hold: no path to $pin"
+  }
+  return $worst
+}
+proc buffer_hold_shortfalls {stage shortfalls cells_before nets_before margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {endpoint entry} $shortfalls {
+    lassign $entry slack nets cells
+    set changed 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        set changed 1
+      }
+    }
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      puts [format "%s: %s, hold %.1f ps on the extracted parasitics, left by the repair, is not a cell pin" $stage $endpoint $slack]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    set buffers 0
+    set hold $slack
+    while {$hold < $margin && $buffers < 4} {
+      set net [[sta::sta_to_db_pin [get_pins $endpoint]] getNet]
+      insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [get_pins $endpoint] \
+        -location $location -buffer_name ${stage}_hold -net_name ${stage}_hold
+      if {[endpoint_slack $endpoint max] < 0} {
+        # take the buffer out again: its input net takes the endpoint back
+        set buffer [[[sta::sta_to_db_pin [get_pins $endpoint]] getNet] getFirstOutput]
+        set inst [$buffer getInst]
+        set output [$buffer getNet]
+        [sta::sta_to_db_pin [get_pins $endpoint]] disconnect
+        [sta::sta_to_db_pin [get_pins $endpoint]] connect $net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        puts [format "%s: %s: a hold buffer would miss setup, left at %.1f ps" $stage $endpoint $hold]
+        break
+      }
+      incr buffers
+      set hold [endpoint_slack $endpoint min]
+    }
+    if {$buffers} {
+      puts [format "%s: %s, hold %.1f ps on the extracted parasitics and left by the repair: %d hold buffers at its pin, %.1f ps" \
+        $stage $endpoint $slack $buffers $hold]
+      incr added $buffers
+    }
+  }
+  return $added
+}

@@ -29,6 +29,7 @@ if {[dict get $figures met] && $skew_met} {
 set block [ord::get_db_block]
 set before [cell_record]
 set nets_before [net_record]
+set shortfalls [hold_shortfalls $::env(ECO_HOLD_MARGIN)]
 
 # A delay buffer of the tree stage's leaf balancing is meant to sit beside its load. The
 # eco stage can move a far register's private chain onto one (route-top-3: a BUFx2 then
@@ -264,6 +265,7 @@ if {[dict get $figures setup] < 0} {
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} {
   puts "touchup: hold repair stopped early ($message)"
 }
+puts "touchup: [buffer_hold_shortfalls touchup $shortfalls $before $nets_before $::env(ECO_HOLD_MARGIN)] hold buffers at endpoints that the repair left short"
 
 set touched [legalize_changed touchup $before]
 foreach inst [$block getInsts] {
