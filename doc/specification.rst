@@ -430,22 +430,20 @@ Every stage after detailed routing extracts with the kit's via resistance, as
 sign-off does, and reads the SDC once the parasitics are in, because the port budgets
 count from the clock pin nearest the mean arrival. The repair stage on the routed
 database keeps it unchanged when setup, hold and slew are met, and otherwise repairs
-and routes again only the nets whose pins it changed, on the other nets' wires. A
-local repair stage then mends what that pass left (slew with a 5% margin, setup and
-hold) in the same way. Where the router stops on a pin of an untouched cell without an
-access point, the nets of that cell are routed again with the changed ones; where it
-leaves violations against held wires after its 24 passes, the nets of the cells under
-them and every net with a wire within 2 um of one are routed again with the rest held.
-Each such route runs in a fresh OpenROAD session on the database written before it,
-since a second detailed route in one session stops with DRT-0218 (clean-3). Two are
-allowed; the stage stops, and says so in its log, if violations remain after them.
+and routes the whole level again from the global route's guides, updated for the nets
+that it changed. A local repair stage then mends what that pass left (slew with a 5%
+margin, setup and hold) in the same way. Either stage stops if the router leaves a
+violation or a net without a wire.
 
-The level's own detailed route ends after its fifth pass (pass 4) and routes what is
-left the same way: the nets of the cells under each violation and every net with a
-wire within 2 um of one, with the rest held, in a fresh session. Clean-4's slice had
-six violations left after pass 4, at 136 minutes, and took 60 more minutes in passes 5
-and 6 to clear them, 52 of them in the router's stubborn-tiles pass; a fresh session
-of its local repair routed the 354 nets around two leftovers in 15 minutes.
+From 91ad8f9 to 27acb2e the two repair stages routed only the nets that they changed,
+with every other net held as fixed special wiring. The router does not judge corner
+spacing and end-of-line rules between its new wires and fixed shapes, so each held
+route ended with no violation reported, and sign-off's routing check of clean-4's
+slice found 669 violations between two nets, 665 of them between a net that a held
+route had routed and another. The whole-level route, which release 1.0 used and whose
+layouts sign-off passed, therefore came back, at the cost of a detailed route per
+repair stage. The final stage runs the router's own checker over the level and reports
+its markers, between two nets and within one, beside sign-off's judgement.
 
 The global route takes 0.6 of M2's capacity, 0.45 of M3's, 0.3 of M4's and 0.2 of the
 layers above, so that it leaves M2 and M3 room for pin access, and every stage that

@@ -135,7 +135,7 @@ puts "eco: [buffer_hold_shortfalls eco $shortfalls $before $nets_before $::env(E
 
 set touched [legalize_changed eco $before]
 
-# Route again only the nets that the repair changed, on the other nets' wires
-set nets [unroute_changed $nets_before $touched {}]
-puts "eco: [llength $nets] nets to route again"
-route_and_report eco [dict create added_cells [llength $touched] rerouted_nets [llength $nets]] $nets
+# Route the whole level again (route_and_report in flow/repair.tcl)
+set nets [changed_nets $nets_before]
+puts "eco: [llength $nets] nets changed; the whole level is routed again"
+route_and_report eco [dict create added_cells [llength $touched] changed_nets [llength $nets]]

@@ -48,6 +48,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
+# The router's own checker over the whole level once more. Each route stage reports the
+# violations that its passes found, and clean-4 showed that a route can end with none
+# reported and still break spacing rules (its held routes, against the wires that they
+# held). Markers between two nets and within one net are counted apart; sign-off's
+# routing check judges the layout.
+set checker $build/reports/final_checker.rpt
+drt::check_drc -output_file $checker -marker_name flow
+set handle [open $checker]
+set report [read $handle]
+close $handle
+set checker_markers [llength [regexp -all -inline {violation type:} $report]]
+set checker_two_net [llength [regexp -all -inline {srcs: net:\S+ net:\S+} $report]]
+puts "final: $checker_markers checker markers, $checker_two_net of them between two nets"
+
 # Extract with the cuts' resistance, as sign-off does, and read the parasitics at each
 # corner
 source flow/cuts.tcl
@@ -61,4 +75,4 @@ read_sdc $::env(SDC)
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 write_sdc $build/final.sdc
-report_stage final
+report_stage final [dict create checker_markers $checker_markers checker_two_net_markers $checker_two_net]

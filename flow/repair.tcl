@@ -106,168 +106,29 @@ proc net_record {} {
   return $record
 }
 
-# Take the wires off the nets of the touched cells and of the cells within the reach
-# of one, off every net whose pins changed and off the named nets, and return the names
-# of those nets
-proc unroute_nets {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
-}
-proc near_cells {touched reach} {
-  set block [ord::get_db_block]
-  set step [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
-  set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
-  set buckets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend buckets [expr {[$box xMin] / $step}],[expr {[$box yMin] / $step}] $inst
-  }
-  set near [dict create]
-  foreach inst $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x0 / $step - 1}]} {$i <= $x1 / $step} {incr i} {
-      for {set j [expr {$y0 / $step - 1}]} {$j <= $y1 / $step} {incr j} {
-        if {![dict exists $buckets $i,$j]} {
-          continue
-        }
-        foreach other [dict get $buckets $i,$j] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-            dict set near [$other getName] $other
-          }
-        }
-      }
-    }
-  }
-  return [dict values $near]
-}
-proc unroute_changed {before touched extra} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach inst [near_cells $touched $::env(ECO_ROUTE_REACH)] {
-    foreach name [signal_nets $inst] {
-      dict set names $name 1
-    }
-  }
-  foreach net [$block getNets] {
+# The signal nets whose pins the repair changed, added or took away
+proc changed_nets {before} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net getSigType] ni {POWER GROUND} && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])} {
-      dict set names $name 1
+      lappend names $name
     }
   }
-  foreach name $extra {
-    dict set names $name 1
-  }
-  unroute_nets [dict keys $names]
-  return [dict keys $names]
+  return $names
 }
-
-# Hold the wires of every other signal net as fixed special wiring while the router
-# runs, so that it routes only the named nets around them. The router otherwise works
-# every net again on every tile: with 138 nets unrouted on clean-2's slice and the rest
-# kept, its first pass ran 3.4 times the processor time of a full route's to the same
-# point.
-proc hold_nets {routed} {
-  set block [ord::get_db_block]
-  set free [dict create]
-  foreach name $routed {
-    dict set free $name 1
-  }
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $free [$net getName]]
-        || [$net getWire] eq "NULL"} {
+# Signal nets with two pins or more that have no wire
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin [$net getWire]
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    # The router reads a special net's guides as unconnected (DRT-0218): keep them aside
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    # The router's write-back destroys the wire of every net it reads, special ones too
-    # (clean-3's routed repair of the slice: 18,084 held nets came back without wires).
-    # Keep each held net's wire detached from it meanwhile, and attach it again after.
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $guides $wire]
-  }
-  return $held
-}
-# The router's write-back looks up each pin's access point among those that it computed,
-# and a held pin keeps the one that the level's route stored: it then stops with DRT-0300
-# or crashes (signal 11 on trial s3's routed repair, after a clean route). Take the
-# stored access points off before a held route; the router computes them again.
-proc clear_access_points {} {
-  set count 0
-  foreach point [[ord::get_db_block] getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-    incr count
-  }
-  return $count
-}
-proc release_nets {held} {
-  foreach entry $held {
-    lassign $entry net guides wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper connected
-      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $connected
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
     }
   }
+  return $names
 }
 
 # Route some nets globally again with the lowest signal layer raised. A net that the
@@ -298,177 +159,26 @@ proc route_high {nets} {
   }
 }
 
-# Route the nets whose wires were taken off, with the other nets held, write the
-# database, and time it on extracted parasitics that count the cuts, as sign-off does.
+# Route the whole level again, write the database, and time it on extracted parasitics
+# that count the cuts, as sign-off does.
 #
-# The router can stop on a pin of an untouched cell beside a new one that it finds
-# without an access point (DRT-1231, route-3), or leave violations against the held
-# wires, which it cannot move (clean-3 record: trial s3's local repair held at 3 to 5
-# violations through 33 passes, two M3 spacings and one M2 short against held wires).
-# The nets involved, and every net with a wire within ECO_FRESH_WINDOW um of a
-# violation, are then routed again with the rest held.
-#
-# A second detailed route in one session stops with DRT-0218 (a guide not connected to
-# the design) on nets that route clean from the written database in a fresh session
-# (clean-3 record: trial s3's local repair and trial t2's routed repair, and a two-round
-# test on s3's routed repair). Each further route therefore runs in a fresh OpenROAD
-# session on the database written before it (fresh_route, flow/reroute.tcl), up to
-# ECO_FRESH_ROUTES of them; that session finishes the stage. With none left the stage
-# stops. A whole-level route, which clean-3 showed too slow for a held net's fallback
-# (4,572 violations after a 16-minute first pass), is no longer taken.
-proc detailed_route_logged {drc iterations} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1}]
-  return [list $failed [utl::teeStringEnd]]
-}
-# The nets that a router report names, and those of the cells under its violations
-proc violation_boxes {drc} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set handle [open $drc]
-  set report [read $handle]
-  close $handle
-  set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
-    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int(round($value * $units))}}]
-  }
-  return $boxes
-}
-proc violation_nets {drc} {
-  set block [ord::get_db_block]
-  set handle [open $drc]
-  set report [read $handle]
-  close $handle
-  set names [dict create]
-  foreach name [regexp -all -inline {net:\S+} $report] {
-    dict set names [string range $name 4 end] 1
-  }
-  set cells {}
-  foreach box [violation_boxes $drc] {
-    lassign $box x0 y0 x1 y1
-    foreach inst [$block getInsts] {
-      set cell_box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] && [$cell_box xMax] >= $x0 && [$cell_box xMin] <= $x1 && [$cell_box yMax] >= $y0 && [$cell_box yMin] <= $y1} {
-        lappend cells $inst
-      }
-    }
-  }
-  foreach inst [near_cells [lsort -unique $cells] $::env(ECO_ROUTE_REACH)] {
-    foreach name [signal_nets $inst] {
-      dict set names $name 1
-    }
-  }
-  return [lmap name [dict keys $names] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
-}
-# Signal nets with a wire shape within a reach (um) of one of the boxes
-proc nets_near_boxes {boxes reach} {
-  set block [ord::get_db_block]
-  set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
-  set windows [lmap box $boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-  }]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set near 0
-    $itr begin [$net getWire]
-    while {!$near && [$itr getNextPath $path]} {
-      while {!$near && [$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        foreach window $windows {
-          lassign $window x0 y0 x1 y1
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-# Signal nets with two pins or more that have no wire
-proc unwired_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-# Route the named nets with the rest held. Returns the router's violation count, or the
-# nets to route as well where it stopped on a pin without an access point, and the
-# reason to route again.
-proc held_route {stage routed} {
-  set drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt
-  set block [ord::get_db_block]
-  set held [hold_nets $routed]
-  puts "$stage: [llength $routed] nets to route, [llength $held] held, [clear_access_points] stored access points cleared"
-  lassign [detailed_route_logged $drc $::env(ECO_ROUTE_ITERATIONS)] failed messages
-  release_nets $held
-  if {$failed} {
-    if {![regexp {Pin (\S+) does not have access point} $messages -> pin]} {
-      error "$stage: the detailed router stopped (see the log above)"
-    }
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "$stage: the router names $pin, whose cell is not in the database"
-    }
-    # the router stopped before writing back: the whole set is routed again
-    return [list -1 [lsort -unique [concat $routed [signal_nets $inst]]] "$pin has no access point"]
-  }
-  set violations [router_violations $drc]
-  if {$violations == 0} {
-    return [list 0 {} {}]
-  }
-  set names [lsort -unique [concat [violation_nets $drc] [nets_near_boxes [violation_boxes $drc] $::env(ECO_FRESH_WINDOW)]]]
-  return [list $violations $names "$violations violations left beside the held wires"]
-}
-# Write the database and the nets to route, and route them in a fresh session, which
-# then finishes the stage
-proc fresh_route {stage round names reason extra} {
-  if {$round > $::env(ECO_FRESH_ROUTES)} {
-    error "$stage: $reason after [expr {$round - 1}] routes in fresh sessions"
-  }
-  puts "$stage: $reason: [llength $names] nets routed again in fresh session $round"
-  set base $::env(BUILD_DIR)/${stage}_fresh$round
-  write_db $base.odb
-  set handle [open $base.txt w]
-  puts $handle [list $names $extra]
-  close $handle
-  # the stage's own pinned thread count
-  set threads $::env(ROUTE_THREADS)
-  set ::env(FRESH_STAGE) $stage
-  set ::env(FRESH_ROUND) $round
-  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit \
-    -log $::env(BUILD_DIR)/logs/${stage}_fresh$round.log flow/reroute.tcl >@ stdout 2>@ stderr
-  puts "$stage: finished by fresh session $round"
-}
-proc route_and_report {stage extra nets {high_nets {}}} {
+# From 91ad8f9 to 27acb2e the repair stages routed only the nets that they changed,
+# with every other net held as fixed special wiring. The router does not judge corner
+# spacing and end-of-line rules between its new wires and such fixed shapes, so each
+# held route ended with no violation reported, and the sign-off's routing check of
+# clean-4's slice found 669 violations between two nets, 665 of them between a net
+# that a held route had routed and another (clean-4 record). Neither a route with the
+# other nets marked do-not-touch (the router then works every tile, as in a whole
+# route) nor a held route of the nets that the router's own checker names (804 nets:
+# thousands of violations in its first pass and a pin without an access point) mended
+# it. The whole level is therefore routed again from the global route's guides, as in
+# release 1.0, whose clean run sign-off passed at both levels.
+proc route_and_report {stage extra {high_nets {}}} {
   global_route -end_incremental
   route_high $high_nets
-  set routed [lsort -unique [concat $nets $high_nets]]
-  lassign [held_route $stage $routed] violations names reason
-  if {$violations != 0} {
-    fresh_route $stage 1 $names $reason $extra
-    return
-  }
-  finish_routed $stage $extra 0
-}
-proc finish_routed {stage extra round} {
-  set violations [router_violations $::env(BUILD_DIR)/reports/${stage}_drc.rpt]
+  set drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set violations [router_violations $drc]
   puts "router violations: $violations"
   if {$violations != 0} {
     error "$stage: $violations router violations left"
@@ -482,7 +192,7 @@ proc finish_routed {stage extra round} {
   set spef $::env(BUILD_DIR)/$stage.spef
   extract_with_cuts $spef
   time_routed $spef
-  report_stage $stage [dict merge [dict create router_violations $violations fresh_routes $round] $extra]
+  report_stage $stage [dict merge [dict create router_violations $violations] $extra]
 }
 
 # Size up the drivers of the nets whose slew is within a margin of its limit, on the

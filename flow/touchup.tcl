@@ -23,7 +23,7 @@ if {[info exists ::env(PORT_SKEW_LIMIT)]} {
   }
 }
 if {[dict get $figures met] && $skew_met} {
-  keep_routed touchup eco [dict create router_violations 0 added_cells 0 rerouted_nets 0]
+  keep_routed touchup eco [dict create router_violations 0 added_cells 0 changed_nets 0]
   exit
 }
 set block [ord::get_db_block]
@@ -314,9 +314,9 @@ if {[info exists ::env(TOUCHUP_HIGH_LAYER)]} {
   puts "touchup: $long nets over 100 um routed from $::env(TOUCHUP_HIGH_LAYER) up"
 }
 
-# Route again only the nets that the repair changed and the raised ones, on the other
-# nets' wires
-set nets [unroute_changed $nets_before $touched $::high_nets]
-puts "touchup: [llength $nets] nets to route again"
-route_and_report touchup [dict create added_cells [llength $touched] rerouted_nets [llength $nets]] $nets $::high_nets
+# Route the whole level again, the raised nets from their layer up (route_and_report in
+# flow/repair.tcl)
+set nets [changed_nets $nets_before]
+puts "touchup: [llength $nets] nets changed; the whole level is routed again"
+route_and_report touchup [dict create added_cells [llength $touched] changed_nets [llength $nets]] $::high_nets
 routed_figures touchup
