@@ -481,6 +481,15 @@ still meets hold in flat timing. Its margin adds the 2 ps between the two
 extractions. The top takes the same figures, because clean-2's top, built to a floor
 of 2 ps, ended at +3.0 ps in sign-off, which leaves a rebuild no room.
 
+The global route stage repairs hold on its estimated parasitics, legalizes the new
+buffers and routes the changed nets again, and repeats this while the level's worst
+hold is under the margin, up to five rounds in all. Legalizing moves each buffer's
+neighbours, and the short scan shift paths lose several ps: on clean-4's slice the
+first round's +8.0 ps became +1.8 ps and the second round's +8.0 ps became +2.0 ps at
+FF, the route then read +0.5 ps, and both routed repairs ran, each a whole-level route.
+From the same tree database a third round (29 buffers) ends the stage at +8.0 ps, with
+setup unchanged at +10.3 ps.
+
 Hold repair before routing leaves 30 ps of setup slack on the paths that it delays in
 the top. The route took up to 30 ps from paths into the top's clock gates (clean-2:
 six hold buffers on ``desc0_ready`` ahead of the OR gate whose other branch feeds

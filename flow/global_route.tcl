@@ -71,14 +71,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Repair hold once more, because legalizing the first round's buffers takes several ps
-# from the short scan shift paths
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
-  puts "global_route: second hold repair stopped early ($message)"
+# Repair hold again while legalizing and routing the last round's buffers leaves the
+# level under the margin, up to GR_HOLD_ROUNDS rounds in all. Legalizing moves the
+# neighbours of each buffer, and the short scan shift paths lose several ps: on
+# clean-4's slice the first round's +8.0 ps became +1.8 ps, the second round's +8.0 ps
+# became +2.0 ps at FF, the route then read +0.5 ps, and both routed repairs ran. Each
+# buffer that a round adds costs a whole-level route later if hold misses after it.
+for {set round 2} {$round <= $::env(GR_HOLD_ROUNDS) && [worst_hold] < $::env(HOLD_MARGIN)} {incr round} {
+  puts [format "global_route: hold round %d from %.1f ps" $round [worst_hold]]
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
+    puts "global_route: hold round $round stopped early ($message)"
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+puts [format "global_route: hold %.1f ps after %d rounds" [worst_hold] [expr {$round - 1}]]
 check_placement -verbose
 global_connect
 

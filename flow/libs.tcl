@@ -17,6 +17,11 @@ foreach file $::env(LIBS_FF) {
 # clock gates (clean-2: -29.9 ps after the route on egress lane 0's gate, which six hold
 # buffers ahead of its fork had delayed), so the buffers go on the hold-critical
 # branch instead.
+# The level's worst hold slack at SS and FF (ps)
+proc worst_hold {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+}
 proc hold_setup_margin {} {
   if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
     return [list -setup_margin $::env(HOLD_SETUP_MARGIN)]

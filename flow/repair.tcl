@@ -356,7 +356,8 @@ proc size_for_slew {stage margin rounds} {
 # margin are therefore read on the extracted parasitics before any repair, with the nets
 # and cells of their worst path and the nets of the endpoint's cell; after the repair,
 # each endpoint whose path the repair left as it was still has that slack, and gets hold
-# buffers of its own at its pin, one at a time, while setup at the endpoint stays met.
+# buffers of its own at its pin, one at a time, while setup at the endpoint stays met
+# (above the stage's floor, where it keeps one).
 proc pin_net_name {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -417,7 +418,7 @@ proc endpoint_slack {pin min_max} {
   }
   return $worst
 }
-proc buffer_hold_shortfalls {stage shortfalls cells_before nets_before margin} {
+proc buffer_hold_shortfalls {stage shortfalls cells_before nets_before margin {setup_floor 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set added 0
@@ -452,7 +453,7 @@ proc buffer_hold_shortfalls {stage shortfalls cells_before nets_before margin} {
       set net [[sta::sta_to_db_pin [get_pins $endpoint]] getNet]
       insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [get_pins $endpoint] \
         -location $location -buffer_name ${stage}_hold -net_name ${stage}_hold
-      if {[endpoint_slack $endpoint max] < 0} {
+      if {[endpoint_slack $endpoint max] < $setup_floor} {
         # take the buffer out again: its input net takes the endpoint back
         set buffer [[[sta::sta_to_db_pin [get_pins $endpoint]] getNet] getFirstOutput]
         set inst [$buffer getInst]

@@ -98,10 +98,6 @@ proc stage_list {pins} {
 proc load_count {net} {
   return [expr {[llength [sink_iterms $net]] + [llength [$net getBTerms]]}]
 }
-proc worst_hold {} {
-  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
-}
 proc endpoint_setup {pin} {
   set ends [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
   if {![llength $ends]} {
