@@ -212,3 +212,109 @@ What this attempt shows
   open after two attempts.
 - The largest single saving that the logs show is the route's last three passes (73
   minutes for six violations); the next is passes 1 and 2 (77 minutes).
+
+Restart from the saved stages, and the slice's sign-off
+-------------------------------------------------------
+
+The run was restarted at 02:59 UTC on 2026-12-24 from its saved stages in the same
+clone at the same commit (0783e60), as the release job allows: every slice stage
+stood, and the slice's sign-off run started again beside the top's global route.
+The top's global route was still in its repair after 49 minutes (37 minutes on trial
+t2 on the faster machine) when it was stopped at 03:48, since the slice's sign-off had
+ended and shown that the commit cannot be signed off:
+
+**SIGNOFF FAIL at ``stq_slice``** (``signoff run signoff/stq_slice.toml --record -j 3``):
+25 checks passed; **routing** and **drc** failed. The routing check found 669
+violations between two nets on the final layout: corner spacing on M2 to M5 (568),
+end-of-line keep-out (81) and end-of-line spacing (20), none of which the router had
+reported in any stage.
+
+Where they come from. The wires of each net were compared between the detailed route's,
+the routed repair's and the local repair's databases (a short diagnostic script, not
+committed): the routed repair routed 2,330 nets again and the local repair 1,607. Of
+the 669 violations, 395 lie between a net of the route and one that the local repair
+routed again, 164 between a route net and a routed-repair net, 81 between a
+routed-repair net and a local-repair net, 25 between two local-repair nets (one of
+each pair routed in the fresh session), and 4 between two nets that kept the route's
+wires. **The held routes of the two repair stages made 665 of the 669.** The held
+nets are given to the router as fixed special wiring (``hold_nets`` in
+``flow/repair.tcl``), and the router does not report these spacing rules between its
+new wires and those shapes, so each held route ended "clean" with violations against
+the wires it held.
+
+The router's own checker (``drt::check_drc``) run on the databases by the same
+diagnostic finds them too: on the local repair's database 996 markers, 688 of them
+between two nets; on the detailed route's database, which the router had reported
+clean, 309 markers, 24 of them between two nets (the rest within one net, mostly
+end-of-line keep-out on M2 and M3).
+
+Two ways of routing the repaired nets without this fault were tried on that database:
+
+- Marking every other net do-not-touch instead of holding its wires as special wiring
+  (1,002 nets from the checker's markers taken off, 20,565 kept): the router worked
+  every tile as in a whole route (6,372 violations at 80% of its first pass, 26
+  minutes), so the marks do not keep nets out of its work. Stopped.
+- A held route of the nets that the checker's markers between two nets name (804 of
+  them, every other net held as before): its first pass ran like a whole route (6,745
+  violations at 80%, 33 minutes) and met a pin without an access point (DRT-1231 on
+  ``u_read.u_release.g_slot[3].last_value[0]_reg/SE``). Stopped.
+
+A held route thus cannot give a layout that sign-off passes, and the flow's routed
+repairs route the whole level again from 59db1c1 on, as release 1.0 did (clean-2's
+layouts passed sign-off at both levels). The final stage now runs the router's checker
+over the level and reports its markers beside sign-off's judgement; on the flow's
+example block after a whole route it reads 5 markers, 1 of them between two nets,
+where the router had reported none.
+
+The same checker's reading depends on how the level is cut into windows: on the
+detailed route's database it names 24 pairs of nets with the database's own grid,
+none of which is among the 4 pairs that sign-off's routing check named on the final
+layout between nets that kept the route's wires, and sign-off names none of the 24.
+The check that counts is sign-off's.
+
+Hold that the resizer leaves short on a routed database
+-------------------------------------------------------
+
+The routed repair and the local repair each reported hold +8.0 ps after their repair,
+and each ended at +5.7 ps at FF on the same path, a scan shift from
+``desc_data[49]_reg/QN`` to ``u_output.buffer_data[193]_reg/SI``, which neither
+stage had buffered. Re-running the local repair's steps on the routed repair's
+database, one step at a time at one thread (a short diagnostic script, not committed):
+
+- on the extracted parasitics, the endpoint's slack is +5.67 ps, with 1.81 fF of wire
+  on its net;
+- after ``repair_timing -hold -hold_margin 8`` (19 hold buffers, none on that net) the
+  same net carries 3.09 fF, an estimate that the resizer made when it examined the
+  net, and the endpoint reads +9.24 ps, so the resizer counted it repaired;
+- reading the extracted parasitics again brings the endpoint back to +5.67 ps, and a
+  second ``repair_timing -hold`` again inserts nothing and again reads +8.0 ps;
+- an ``estimate_parasitics -placement`` before reading the extracted parasitics does
+  not change this.
+
+The routed repairs now read the endpoints under the margin on the extracted
+parasitics before they change anything, and after the resizer put hold buffers of
+their own at each endpoint whose path it left as it was (27acb2e). On the same
+database with the local repair's steps, three endpoints took one buffer each
+(+5.7, +6.1 and +7.0 ps before). The local repair's weakness that the first part of
+this record lists (hold under the floor after its route) has this as its cause.
+
+The global route's hold, and how many whole-level routes a level needs
+-----------------------------------------------------------------------
+
+With whole-level routes in the repair stages, each routed repair costs about as much
+as the level's own detailed route (200 minutes for the slice on this machine), and a
+repair stage keeps the routed database as it is when setup, hold and slew are met. On
+clean-4's slice the route met setup (+20.8 ps) and slew, and missed only hold (+0.5 ps
+at FF against the floor of 6 ps): the global route stage had ended at +2.0 ps. Its
+log shows why: its first hold repair read +8.0 ps, and legalizing the 262 buffers
+left +1.8 ps; the second round read +8.0 ps again, and legalizing its 86 buffers left
++2.0 ps. The stage was run again from clean-4's tree database (trial g1, at the
+flow's 8 threads):
+
+- with the endpoints that the resizer left short buffered after its second round, as
+  the routed repairs now do: none was found, so the loss comes from legalizing and
+  routing the new buffers, not from the resizer's estimate; the stage ended at +2.0
+  ps, as in clean-4. Not kept.
+- with the hold round repeated while the level stays under the margin (7552167): a
+  third round of 29 buffers ended the stage at +8.0 ps at FF, setup +10.3 ps as
+  before, overflow 0.

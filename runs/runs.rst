@@ -224,10 +224,10 @@ their hold figures are not repaired and say little. Area is the outline.
    * - clean-4
      - ``stq_slice``
      - 0783e60, ``make signoff`` in a fresh clone from an empty build folder (``runs/clean-4.rst``)
-     - final (local repair cleared by one fresh session); stopped at the session's landing time in the slice's sign-off run
+     - final (local repair cleared by one fresh session); restarted from its saved stages at the same commit: **SIGNOFF FAIL** at ``stq_slice`` (routing and drc); the top stopped in its global route
      - +12.9 (final stage)
      - 0
      - +5.7 (final stage)
      - 0
-     - 0 (router)
+     - 0 (router); sign-off's routing check: 669 violations between two nets, 665 of them beside a net of a held route
      - 146.9 x 91.8

@@ -38,26 +38,40 @@ f5b9970.
 **The flow on main has changed since release 1.0 and is not signed off.** Work toward
 release 1.1 (a whole build in one pass within five hours, and hold of at least +6 ps at
 the top) changed the global route's layer adjustments, the placement padding, the
-routed repair stages (they now route only what they changed, with the other nets
-held), the order in which those stages read the SDC, the top's hold margins, the
-routed repair's clock balance, and the order of `make signoff`. These changes were
-judged on trial runs (`runs/route-time-1.rst`, `runs/clean-3.rst`): the detailed
-routes took 26% (slice) and 34% (top) less processor time.
+order in which the routed repairs read the SDC, their hold repair, the top's hold
+margins, the routed repair's clock balance, and the order of `make signoff`. These
+changes were judged on trial runs (`runs/route-time-1.rst`, `runs/clean-3.rst`,
+`runs/clean-4.rst`).
 
 The first attempt at the one-pass clean run, clean-3 at 91d7ef5 (`runs/clean-3.rst`),
 did not reach the top: the held route of the slice's routed repair left 18,084 nets
-without wires, because the router's write-back destroys the wires of the nets that it
-holds, and the run was stopped. That fault is fixed (91ad8f9), as is the top's
-port-register skew that trial t2 showed after its route (f12cdde).
+without wires, and the run was stopped.
 
 The second attempt, clean-4 at 0783e60 (`runs/clean-4.rst`), ran on a new machine on
-which the same stages took 1.7 to 2.3 times as long, and was stopped at the session's
-landing time, with the slice through its final stage (5 h 07 min from the start) and
-its sign-off run and the top's placement under way: the slice's detailed route alone
-took 200 minutes, 73 of them for its last six violations. Its routed repair ran clean
-with every held wire kept, and its local repair's two leftover violations were cleared
-by a fresh session. **No clean run has reached sign-off on the current flow, and the
-five-hour target is missed after two attempts.**
+which the same stages took 1.7 to 2.3 times as long. The slice reached its final
+stage after 5 h 07 min; restarted from its saved stages at the same commit, its
+sign-off run gave **SIGNOFF FAIL at `stq_slice`**: routing and drc failed, with 669
+spacing violations between two nets, 665 of them beside a net that the routed
+repairs' held routes had routed. The router does not judge corner spacing and
+end-of-line rules against the held nets' fixed wiring, so those routes ended with none
+reported. **The routed repairs therefore route the whole level again, as release 1.0
+did** (59db1c1), and the held routes are gone; two ways of keeping them failed on
+clean-4's database. A whole-level route takes about 200 minutes of the slice on this
+machine, so a clean run now takes more than one working session: it is restarted
+from its saved stages at the same commit until it ends.
+
+A repair stage keeps the routed database as it is when setup, hold and slew are met,
+so the number of whole-level routes depends on the route meeting them. Clean-4's slice
+route missed only hold (+0.5 ps at FF against the floor of 6 ps), because legalizing
+the global route's hold buffers had taken its +8.0 ps to +2.0 ps. The global route
+now repeats its hold round while the level stays under the margin (7552167); from
+clean-4's tree database it ends at +8.0 ps at FF. Whether the route then meets the
+floor, so that the routed repairs keep it, is not yet known (`runs/clean-4.rst`).
+
+**No clean run has reached sign-off on the current flow. The five-hour target is
+missed after two attempts, and the whole-level routes put it out of reach on this
+machine** (up to three detailed routes per level, about 200 minutes each for the
+slice).
 
 ## Targets
 
@@ -107,10 +121,16 @@ Open items of the release, none of which fails a check: the known weaknesses bel
 
 ## Known weaknesses
 
-- The local repair does not judge its result against the level's hold floor after
-  its route: on clean-4's slice it repaired hold to +8.0 ps, and the route and
-  extraction left +5.7 ps at FF, under the floor of 6 ps, which the final stage carried
-  on (`runs/clean-4.rst`).
+- The resizer's hold repair on a routed database counts an endpoint repaired when
+  its own estimate of a net that it examined exceeds the extracted wire: on clean-4's
+  slice both routed repairs reported +8.0 ps and ended at +5.7 ps at FF, under the
+  floor of 6 ps, on a scan path they had not buffered (`runs/clean-4.rst`). Since
+  27acb2e the routed repairs read the endpoints under the margin on the extracted
+  parasitics first and buffer those that the resizer left as they were; tried on
+  clean-4's database (three endpoints took a buffer each), not yet in a whole run.
+  Neither repair stage judges its own result against the floor after its route; the
+  local repair runs when the routed repair misses it, and the final stage carries on
+  what the local repair leaves.
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
   on a scan input inside the top (`u_host_slave.g_queue[1].entry_address[8]_reg` to
   `decode_post_data[30]_reg/SI`). A rebuild may move it by a few picoseconds.
@@ -137,31 +157,27 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   It runs only when the level misses setup, hold or slew, or (at the top, since
   f12cdde) has port registers more than 48 ps from the mean, since the stage keeps a
   database that meets those as it is.
-- The routed repair and local repair route only the nets they changed, with every
-  other net held as fixed wiring. Two faults of that held route were found and fixed
-  this way: the access points stored on held pins stopped the router's write-back
-  (91d7ef5), and the write-back destroyed the held nets' wires (clean-3's slice lost
-  18,084; 91ad8f9, which also makes the stage stop on a net left without a wire). A
-  second detailed route in one session stops with DRT-0218, so the retry around
-  leftover violations and the whole-level fallback could not run in the stage's own
-  session (`runs/clean-3.rst`); the whole-level fallback is gone. Trial s3's routed repair
-  ran clean, but its local repair kept 3 violations against held wires through 33
-  passes. The retry now runs in a fresh session on the written database: the nets of
-  the cells under each violation and every net with a wire within 2 um of one are
-  routed again with the rest held, at most twice, and the stage stops if violations
-  remain. The mechanism was tried on a small routed block (a third of its nets taken
-  off, one router pass in the first session: 8 violations left, 0 after the fresh
-  session; and seen to stop with violations left after its last fresh session); on
-  clean-4's slice the local repair's held route stuck at 2 violations, and one fresh
-  session routed the 354 nets around them clean in 15 minutes (`runs/clean-4.rst`). The top's routed repair has
-  not yet finished with these settings.
+- The routed repair and the local repair route the whole level again (59db1c1), at
+  about 200 minutes each for the slice on this machine. From 91ad8f9 to 27acb2e they
+  routed only the nets that they changed, with the rest held as fixed wiring; the
+  router does not judge corner spacing and end-of-line rules against such wiring, and
+  clean-4's slice failed sign-off's routing and drc checks with 669 violations, 665 of
+  them beside a net of a held route (`runs/clean-4.rst`). Marking the other nets
+  do-not-touch made the router work every tile, and a held route of the nets that the
+  router's checker names met a pin without an access point; no incremental route that
+  sign-off passes is known to the flow.
+- The router's own checker, run by the final stage over the whole level, reads
+  markers where the router reported none (the flow's example block after a whole
+  route: 5, one between two nets), and its reading depends on how the level is cut
+  into windows; sign-off's routing check is the one that counts.
 - The detailed routes still take five to seven passes, and the processor time fell by
   a quarter to a third, not by the factor that a five-hour build needs. The remaining
   violations sit in the densest logic (`runs/route-time-1.rst`). On clean-4's slice
   the route's passes 1 and 2 took longer than its first (41 and 36 minutes against
   25), and its last three passes took 73 minutes for six violations, the
-  stubborn-tile pass 52 of them (`runs/clean-4.rst`); ending the route earlier and
-  routing the nets around its leftovers with the rest held is not yet tried.
+  stubborn-tile pass 52 of them (`runs/clean-4.rst`). Ending the route after its fifth
+  pass and routing the nets around its leftovers with the rest held (35c6656) was
+  taken out again with the held routes, before any run on the design.
 - Removing balance buffers from late leaves at global route stopped the stage
   (EST-0104, then GRT-0183) and was taken out. The top's trial t2 had its core port
   registers 70.9 ps from the mean after the detailed route (early free-running valid
