@@ -318,3 +318,18 @@ flow's 8 threads):
 - with the hold round repeated while the level stays under the margin (7552167): a
   third round of 29 buffers ended the stage at +8.0 ps at FF, setup +10.3 ps as
   before, overflow 0.
+
+The slice was then routed from trial g1's global route database (trial r1: the route
+stage as at 7552167, at 14 threads instead of the flow's 12, with the project's CI
+beside it for its first 22 minutes). The router's passes left 7,630, 990, 889, 38, 3,
+3 and 0 violations in 127 minutes (the stubborn-tiles pass again took the last
+three). On its extraction: setup +18.2 ps at SS, hold +4.0 ps at SS and **-0.0 ps at
+FF**. The worst hold paths at FF are input ports to registers
+(``post_index[6]`` to ``post_entry_index[6]_reg/D`` at -0.0 ps, ``cevt_status[27]``
+to ``u_track.spare_status[27]_reg`` at +0.6 ps), as after clean-4's route (+0.5 ps),
+not the scan paths that the extra hold round mended. So the route still misses the
+floor and the routed repair would run. The port budgets count from the clock pin
+nearest the mean register arrival, which the SDC finds when it is read; the global
+route stage reads the SDC before its routed estimate and does not read it again, so
+its port paths may count from another pin than the route's. That is the next cause
+to work on; it is not yet checked.

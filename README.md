@@ -65,8 +65,9 @@ so the number of whole-level routes depends on the route meeting them. Clean-4's
 route missed only hold (+0.5 ps at FF against the floor of 6 ps), because legalizing
 the global route's hold buffers had taken its +8.0 ps to +2.0 ps. The global route
 now repeats its hold round while the level stays under the margin (7552167); from
-clean-4's tree database it ends at +8.0 ps at FF. Whether the route then meets the
-floor, so that the routed repairs keep it, is not yet known (`runs/clean-4.rst`).
+clean-4's tree database it ends at +8.0 ps at FF, but the route from it (trial r1)
+still read -0.0 ps at FF, on input-port paths, so the routed repair would still run
+(`runs/clean-4.rst`).
 
 **No clean run has reached sign-off on the current flow. The five-hour target is
 missed after two attempts, and the whole-level routes put it out of reach on this
