@@ -25,29 +25,48 @@ module stq_completion_engine
   input  logic [1:0] m_axi_bresp
 );
 
-  // Take one record from the granted slice
+  // Hold one record per slice
   logic [SLICES-1:0] take;
+  logic [SLICES-1:0] hold_valid;
+  logic [SLICES-1:0][CREC_BITS-1:0] hold_data;
+  logic [SLICES-1:0] pop;
   logic write;
-  logic [1:0] take_slice;
-  logic [CREC_BITS-1:0] take_data;
+  logic [1:0] pop_slice;
+  logic [CREC_BITS-1:0] pop_data;
   logic [63:0] record;
 
   assign take = crec_valid & crec_ready;
-  assign write = |take;
+  assign write = |pop;
 
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_hold
+    logic hold_clock;
+
+    stq_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(take[slice]),
+      .test_enable(scan_en),
+      .gated_clk(hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      hold_data[slice] <= crec_data[slice];
+    end
+  end
+
+  // Select the popped record
   always_comb begin
-    take_slice = '0;
-    take_data = '0;
+    pop_slice = '0;
+    pop_data = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (crec_ready[slice]) begin
-        take_slice = 2'(slice);
-        take_data = crec_data[slice];
+      if (pop[slice]) begin
+        pop_slice = 2'(slice);
+        pop_data = hold_data[slice];
       end
     end
   end
 
   // Pack status, stream and sequence
-  assign record = {take_data[CREC_BITS-1:SEQ_BITS], take_slice, take_data[SEQ_BITS-1:0]};
+  assign record = {pop_data[CREC_BITS-1:SEQ_BITS], pop_slice, pop_data[SEQ_BITS-1:0]};
 
   // Track the completion buffer
   logic [6:0] head;
@@ -96,20 +115,23 @@ module stq_completion_engine
     .write_data(record)
   );
 
-  // Round-robin grant. A slice taken this cycle stays a candidate, so a
-  // single busy slice gets every cycle.
+  // Round-robin grant over the records held next cycle. The grant is registered as
+  // next cycle's pop, so a slice is ready exactly when its hold register will be empty
+  // or popped, and a slice that gives its last record leaves no slot unused.
   logic [1:0] last;
+  logic [SLICES-1:0] hold_next;
   logic [SLICES-1:0] grant;
   logic [1:0] grant_slice;
   logic room;
 
+  assign hold_next = (hold_valid & ~pop) | take;
   assign room = (count + 8'(write)) <= 8'd127;
 
   always_comb begin
     grant = '0;
     grant_slice = last;
     for (int offset = SLICES; offset >= 1; offset--) begin
-      if (crec_valid[2'(last + 2'(offset))]) begin
+      if (hold_next[2'(last + 2'(offset))]) begin
         grant = '0;
         grant[2'(last + 2'(offset))] = 1'b1;
         grant_slice = 2'(last + 2'(offset));
@@ -119,13 +141,19 @@ module stq_completion_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      hold_valid <= '0;
+      pop <= '0;
       crec_ready <= '0;
       last <= '0;
     end else if (room) begin
-      crec_ready <= grant;
+      hold_valid <= hold_next;
+      pop <= grant;
+      crec_ready <= ~hold_next | grant;
       last <= grant_slice;
     end else begin
-      crec_ready <= '0;
+      hold_valid <= hold_next;
+      pop <= '0;
+      crec_ready <= ~hold_next;
     end
   end
 
