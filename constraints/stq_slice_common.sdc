@@ -29,6 +29,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Tighten the input ports' hold budget by ::stq_port_hold_margin (ps) where the flow sets
+# it. The global route repairs with it, because the routed clock tree moves the port
+# paths' capture registers away from the reference pin, and the budget itself stays 0.
+set input_hold [expr {[info exists ::stq_port_hold_margin] ? -$::stq_port_hold_margin : 0}]
+
 # crossings between the asynchronous clocks
 # Bound every path from the ring clock to the core clock to one core period, because each
 # ends on a synchronizer's first stage or on staging data that the handshake holds steady.

@@ -29,6 +29,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Tighten the input ports' hold budget by ::stq_port_hold_margin (ps) where the flow sets
+# it. The global route repairs with it, because the routed clock tree moves the port
+# paths' capture registers away from the reference pin, and the budget itself stays 0.
+set input_hold [expr {[info exists ::stq_port_hold_margin] ? -$::stq_port_hold_margin : 0}]
+
 # asynchronous reset pins
 set_input_delay 0 {*}$core_outside [get_ports core_rst_n]
 set_input_delay 0 {*}$ring_outside [get_ports ring_rst_n]

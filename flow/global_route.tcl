@@ -8,6 +8,17 @@ read_checked_sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
+
+# Repair the input ports' hold with GR_PORT_HOLD_MARGIN (ps) on top of the level's
+# margin. On clean-4's slice and in trial r1 the port paths lost 7.5 to 8 ps from this
+# stage to the route's extraction (post_index[6] to post_entry_index[6]_reg: +8.0 ps
+# here, -0.0 ps routed), while the paths between registers kept their slack. Each
+# port budget counts from one register's clock pin, so unlike a path between
+# neighbours it takes the whole error of the estimated tree between that pin and the
+# capture register. The stage reports with the tightened budgets. Reading the SDC
+# again here would choose the reference pin on this stage's estimate: on the same
+# database, that moved the level's setup from +10.3 to +4.7 ps at SS (trial g2).
+set ::stq_port_hold_margin $::env(GR_PORT_HOLD_MARGIN)
 read_sdc $::env(SDC)
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
@@ -71,23 +82,30 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Repair hold again while legalizing and routing the last round's buffers leaves the
-# level under the margin, up to GR_HOLD_ROUNDS rounds in all. Legalizing moves the
-# neighbours of each buffer, and the short scan shift paths lose several ps: on
-# clean-4's slice the first round's +8.0 ps became +1.8 ps, the second round's +8.0 ps
-# became +2.0 ps at FF, the route then read +0.5 ps, and both routed repairs ran. Each
-# buffer that a round adds costs a whole-level route later if hold misses after it.
-for {set round 2} {$round <= $::env(GR_HOLD_ROUNDS) && [worst_hold] < $::env(HOLD_MARGIN)} {incr round} {
-  puts [format "global_route: hold round %d from %.1f ps" $round [worst_hold]]
+# Repair again while legalizing and routing the last round's buffers leaves the level
+# under the hold margin or short of setup, up to GR_HOLD_ROUNDS rounds in all.
+# Legalizing moves the neighbours of each buffer: on clean-4's slice the first round's
+# +8.0 ps at FF became +1.8 ps and the second's +2.0 ps, the route then read +0.5 ps,
+# and both routed repairs ran. In trial g2, with the port budgets tightened, the hold
+# buffers that crowded the west edge took setup on the crec_ready port path from +10.5
+# to -5.5 ps at SS. Each buffer that a round adds costs a whole-level route later if
+# hold misses after it.
+for {set round 2} {$round <= $::env(GR_HOLD_ROUNDS) && ([worst_hold] < $::env(HOLD_MARGIN) || [worst_setup] < 0)} {incr round} {
+  puts [format "global_route: round %d from setup %.1f ps, hold %.1f ps" $round [worst_setup] [worst_hold]]
   global_route -start_incremental
+  if {[worst_setup] < 0} {
+    unset_dont_use $slvt_cells
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+    set_dont_use $slvt_cells
+  }
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_setup_margin]} message]} {
-    puts "global_route: hold round $round stopped early ($message)"
+    puts "global_route: round $round's hold repair stopped early ($message)"
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
   estimate_parasitics -global_routing
 }
-puts [format "global_route: hold %.1f ps after %d rounds" [worst_hold] [expr {$round - 1}]]
+puts [format "global_route: setup %.1f ps, hold %.1f ps after %d rounds" [worst_setup] [worst_hold] [expr {$round - 1}]]
 check_placement -verbose
 global_connect
 

@@ -12,16 +12,22 @@ foreach file $::env(LIBS_FF) {
   read_liberty -corner ff $file
 }
 
-# Setup slack that hold repair before routing must leave on the paths that it delays,
-# where a level sets one. The route takes up to 30 ps from some paths into the top's
-# clock gates (clean-2: -29.9 ps after the route on egress lane 0's gate, which six hold
-# buffers ahead of its fork had delayed), so the buffers go on the hold-critical
-# branch instead.
 # The level's worst hold slack at SS and FF (ps)
 proc worst_hold {} {
   return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
 }
+
+# The level's worst setup slack at SS (ps)
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+}
+
+# Setup slack that hold repair before routing must leave on the paths that it delays,
+# where a level sets one. The route takes up to 30 ps from some paths into the top's
+# clock gates (clean-2: -29.9 ps after the route on egress lane 0's gate, which six hold
+# buffers ahead of its fork had delayed), so the buffers go on the hold-critical
+# branch instead.
 proc hold_setup_margin {} {
   if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
     return [list -setup_margin $::env(HOLD_SETUP_MARGIN)]
