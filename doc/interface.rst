@@ -436,18 +436,19 @@ one B per burst with ``s_axi_bid`` equal to the burst's ``s_axi_awid``, and
 
 B responses are returned in burst order for all IDs together. The B of a burst waits
 until the descriptors of its own posts and of every earlier burst are in their pools
-(``post_done`` of each). A burst without posts, with nothing ahead of it, has
-``s_axi_bvalid`` high 4 cycles after its last W beat was taken, and says nothing about
-whether its doorbells or setups have been matched. ``s_axi_bid`` and ``s_axi_bresp``
-keep their last values while ``s_axi_bvalid`` is low. At most 8 bursts can lie
-between the acceptance of their AW and the acceptance of their B, and
-``s_axi_awready`` is low while 8 are open.
+(``post_done`` of each). For a burst without posts, with nothing ahead of it,
+``s_axi_bvalid`` rises at the third ``core_clk`` edge after the edge that takes its last
+W beat. The B says nothing about whether its doorbells or setups have been matched.
+``s_axi_bid`` and ``s_axi_bresp`` keep their last values while ``s_axi_bvalid`` is low.
+At most 9 bursts can lie between the acceptance of their AW and the acceptance of their
+B, and ``s_axi_awready`` is low while 9 are open.
 
-The slave queues up to 4 AW requests. A W beat is taken only if the AW of its burst
-was taken at least 2 cycles earlier, so beats reach full rate only when you issue AW
-ahead of W. A host that waits for both handshakes of one burst before it starts the
-next gets about one burst every 3 cycles. A W beat presented before its AW holds
-``s_axi_wready`` low until the AW has been taken, and this never deadlocks.
+The slave holds up to 5 AW requests whose first W beat has not been taken. A W beat is
+taken only if the AW of its burst was taken at least 2 cycles earlier, so beats reach
+full rate only when you issue AW ahead of W. A host that waits for both handshakes of
+one burst before it starts the next gets about one burst every 3 cycles. A W beat
+presented before its AW holds ``s_axi_wready`` low until the AW has been taken, and
+this never deadlocks.
 
 Doorbell and setup beats are taken one a cycle when nothing backs up.
 ``s_axi_wready`` is also low while any skid FIFO lacks room. Posts enter a slice one a
@@ -558,11 +559,13 @@ doorbells in the skid FIFO, and the chain of a re-injected doorbell follows dire
 after the chain of the doorbell that released it. The chains of one stream therefore
 leave in sequence order.
 
-Bit 127 of a descriptor is its completion request. When such a descriptor is sent, the
-slice pushes {local stream, sequence of the doorbell that released it} into its
-32-entry tracking FIFO. While the tracking FIFO is full, a descriptor with bit 127 set
-is not offered, and the lane waits. Fullness is judged before the pop of the same
-cycle, so an event that frees a place lets the descriptor go one cycle later.
+Bit 127 of a descriptor is its completion request. When such a descriptor leaves the
+slice, the slice pushes {local stream, sequence of the doorbell that released it} into
+its 32-entry tracking FIFO. The top's egress lane can still hold up to 2 descriptors
+after that, and longer while ``descN_ready`` is low. While the tracking FIFO is full, a
+descriptor with bit 127 set is not offered, and the lane waits. Fullness is judged
+before the pop of the same cycle, so an event that frees a place lets the descriptor go
+one cycle later.
 
 Completions
 -----------
@@ -584,9 +587,12 @@ Events are taken in order, at most one a cycle, into one 4-entry event queue tha
 slices share. Each event pops the oldest tracking entry of its slice, which sends the
 record {status, local stream, sequence} to the completion engine. An event for a slice
 whose tracking FIFO is empty is dropped and counted in that slice's
-``UNEXPECTED_EVENTS``. The queue is served in order, so an event for a slice that
-cannot take it holds every event behind it, including events for other slices, and
-``cevt_ready`` falls when the queue is full.
+``UNEXPECTED_EVENTS``. Because the FIFO is pushed when a descriptor leaves the slice,
+an extra event, sent when every bit-127 descriptor taken at the east pins has had its
+event, is not always dropped. It can pop the record of a descriptor that is still in
+the egress lane, and that descriptor's flag is then written early. The queue is served
+in order, so an event for a slice that cannot take it holds every event behind it,
+including events for other slices, and ``cevt_ready`` falls when the queue is full.
 
 The completion engine takes the records of the four slices round-robin, one a cycle,
 starting from the slice after the one granted last, into a 128-entry buffer and writes
@@ -614,10 +620,12 @@ one flag per record in buffer order.
 
 The high 64 bits are the record {status[29:0], stream[9:0], sequence[23:0]}. AW and W
 of one write are raised in the same cycle, each holds until it is taken, and the next
-write is raised only once both have been taken. ``m_axi_bready`` is 1 outside reset,
-and a response other than OKAY is counted in ``FLAG_ERRORS`` and not retried. With
-``m_axi`` always ready, one flag write a cycle is sustained. ``flag_base`` must be a
-multiple of 16, because its low four bits are sent as written.
+write is raised only once both have been taken. With nothing queued, ``m_axi_awvalid``
+and ``m_axi_wvalid`` rise at the seventh ``core_clk`` edge after the edge that takes
+the event. ``m_axi_bready`` is 1 outside reset, and a response other than OKAY is
+counted in ``FLAG_ERRORS`` and not retried. With ``m_axi`` always ready, one flag write
+a cycle is sustained. ``flag_base`` must be a multiple of 16, because its low four bits
+are sent as written.
 
 Register ring
 -------------
@@ -683,15 +691,18 @@ is on the node's ``ring_in`` to the cycle in which the node's answer is on its
      - Latency (cycles)
    * - forwarded word
      - 1
-   * - staged ``FLAG_BASE`` write, or an access refused because the core is not ready
+   * - staged ``FLAG_BASE`` write, or any other access refused because the core is not
+       ready
      - 2 to the answer HEADER
-   * - access to a core-domain register
+   * - access to a core-domain register, including an access to an unknown address
+       and a write to a read-only register, which the core decodes
      - 6 or 7 to the answer HEADER
 
 The answer's DATA word follows its HEADER in the next cycle. Words that reach a node
 while it holds an access, from the cycle after the taken DATA word until the answer's
 DATA word is sent, are dropped. A node has no time-out. If ``core_clk`` stops during a
-core access, the node sends IDLE for ever.
+core access, the node sends IDLE while ``core_clk`` is stopped and completes the access
+when it runs again.
 
 The ring master must follow these rules:
 
@@ -704,9 +715,10 @@ The ring master must follow these rules:
 
 The top node leaves a ring reset on the second ``ring_clk`` edge after the pin is
 sampled high, and each slice node two cycles after the top node, because the top and
-the slice each register the reset once more. With IDLE sent from the release,
-``ring_out`` shows BUSY for 7 cycles after the first edge that samples ``ring_rst_n``
-high, and IDLE after that.
+the slice each register the reset once more. ``ring_out`` changes to BUSY at the fourth
+``ring_clk`` edge after the first edge that samples ``ring_rst_n`` low. With IDLE sent
+from the release, ``ring_out`` shows BUSY for 7 cycles after the first edge that
+samples ``ring_rst_n`` high, and IDLE after that.
 
 An access to a core-domain register crosses to the core through a handshake. The top
 node serves it once the readiness sequence of the section Resets has raised the top's
@@ -829,7 +841,8 @@ core ports are lost in a core reset, and the parties on those ports are reset wi
      - not affected
    * - ``m_axi``
      - ``m_axi_awvalid`` and ``m_axi_wvalid`` low, ``m_axi_bready`` low in reset and
-       1 from the cycle after the release
+       rising at the second ``core_clk`` edge after the edge that first samples
+       ``core_rst_n`` high
      - not affected
    * - ``desc0`` to ``desc3``
      - ``descN_valid`` low
@@ -844,11 +857,12 @@ core ports are lost in a core reset, and the parties on those ports are reset wi
 The counter walk takes 128 core cycles after the reset is released in the slices.
 Each slice raises ``db_ready`` when its walk has ended, and the top keeps a sticky bit
 per slice that records it. The top's core-ready flag rises in the cycle after the last
-of these bits is set, and ``s_axi_awready``, ``s_axi_wready`` and ``cevt_ready`` rise
-one cycle after that. The readies are first high 135 ``core_clk`` cycles after the edge
-that first samples ``core_rst_n`` high. The second synchronizer flop and the reset
-registers in the top and in the slice take one cycle each, the walk 128, and
-``db_ready``, the sticky bit, the core-ready flag and the readies one each.
+of these bits is set, and the readies ``s_axi_awready`` and ``cevt_ready`` rise one
+cycle after that, at the 135th ``core_clk`` edge after the edge that first samples
+``core_rst_n`` high. The second synchronizer flop and the reset registers in the top
+and in the slice take one cycle each, the walk 128, and ``db_ready``, the sticky bit,
+the core-ready flag and the readies one each. ``s_axi_wready`` then follows the W rule
+of the section Bursts and responses, so it stays low until an AW has been taken.
 
 .. list-table:: State after each reset
    :header-rows: 1
@@ -966,9 +980,16 @@ Where requests meet
      - Taken round-robin, so their flag writes are interleaved in a free order. The
        flags of one slice, and so of one stream, are written in event order.
    * - ring access to a core register during a core reset
-     - Completes at once with error = 1 and no effect, and a read returns 0. This
-       holds until the counter walk has ended and the ring side has seen the core
-       ready.
+     - Completes at once with error = 1 and no effect, and a read returns 0. Each node
+       sees the core's readiness through a ``ring_clk`` synchronizer, so the outcome
+       is free for a few cycles at the start of the reset and at the end of the walk.
+       An access whose HEADER its node samples from 4 ``ring_clk`` cycles before to 3
+       cycles after the ``core_clk`` edge that first samples ``core_rst_n`` low can be
+       served, refused or abandoned (order free). One whose HEADER its node samples
+       less than one ``ring_clk`` cycle before or after the readies rise (see Resets)
+       can be served or refused. Before the first window an access is served, between
+       the windows it is refused, and after the second it is served. The node of hop
+       ``h`` samples a HEADER ``h`` cycles after the top samples it at ``ring_in``.
    * - ring write open when a core reset arrives
      - Completes with error = 1. If the core is ready again within about 3
        ``ring_clk`` cycles, the abandoned write can still be performed. A core reset
@@ -977,17 +998,21 @@ Where requests meet
      - Words that reach the node holding the first access are dropped. The second
        access is then lost, or performed by a node ahead of it with its answer lost.
    * - ``core_clk`` stopped during a core access
-     - No answer comes, and the node sends IDLE.
+     - The node sends IDLE while ``core_clk`` is stopped and completes the access when
+       it runs again.
    * - ring access right after a ring reset
      - ``ring_out`` shows BUSY until every node has left reset and the master's IDLE
-       has passed through. A HEADER sent before that has no effect. It is lost in a
-       node that is still in reset, or else returns with done = 0, and its DATA word is
-       never acted on as a header. A master that breaks the rule can therefore wait
-       for a reply that never comes, but no register is written.
+       has passed through. A HEADER sent before the master's first IDLE is lost in a
+       node that is still in reset, or else returns with done = 0. One sent after that
+       IDLE, but before ``ring_out`` shows IDLE, can be performed by a node that has
+       already seen the IDLE, and its answer can be lost. The DATA word of such a
+       HEADER is never acted on as a header. A master that breaks the rule can
+       therefore wait for a reply that never comes.
    * - core reset alone in mid-traffic
      - Bursts, doorbells, chains, completions and flag writes in flight are lost. The
-       ports behave as the reset table gives, and the ring keeps running. An access in
-       the first cycle after the walk ends is served normally.
+       ports behave as the reset table gives, and the ring keeps running. A host access
+       in the first cycle after the walk ends is served normally. A ring access follows
+       the windows given for a ring access to a core register during a core reset.
    * - ring reset alone in mid-traffic
      - Doorbells, chains and flag writes carry on. Core registers keep their values.
        An access in flight gets no reply, and the master starts again after IDLE.

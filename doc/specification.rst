@@ -161,9 +161,9 @@ Top units
        FIFOs and serializes posts. Counts the beats that accepted AW requests cover
        and raises ``s_axi_wready`` only for a beat whose AW is at least 2 cycles old.
    * - write response
-     - Queues one B per burst, in burst order, for at most 8 open bursts. Each B is
-       marked with the post counts of every slice at its end and leaves once the
-       ``post_done`` counts have reached them.
+     - Queues one B per burst, in burst order, in 8 entries ahead of the B register.
+       Each B is marked with the post counts of every slice at its end and leaves once
+       the ``post_done`` counts have reached them.
    * - skid FIFOs
      - Four 64-entry FIFOs on ``fakeregfile_64x64``, one beside each slice, bypassed
        when empty.
@@ -177,11 +177,16 @@ Top units
      - Registers ``cevt`` and sends each event to the slice named by its lane field
        through one 4-entry queue that all slices share.
    * - completion engine
-     - Round-robin over the four ``crec_*`` inputs, starting after the slice granted
-       last, into the 128-entry buffer on ``fakeregfile_128x64``, then one
-       single-beat write per record to ``flag_base + 16 x stream`` under one AXI ID,
-       so that the flags of a stream are written in order. AW and W of a record are
-       loaded together, and the next record is loaded only when both were taken.
+     - Takes each slice's record into a one-record hold register, and pops one hold
+       register a cycle round-robin, starting after the slice popped last, into the
+       128-entry buffer on ``fakeregfile_128x64``. The grant is computed over the
+       hold registers of the next cycle and registered as that cycle's pop, and
+       ``crec_ready`` is high while the slice's hold register will be empty or
+       popped, so no cycle is granted to a slice without a record while another
+       slice has one. Then one single-beat write per record goes to
+       ``flag_base + 16 x stream`` under one AXI ID, so that the flags of a stream are
+       written in order. AW and W of a record are loaded together, and the next
+       record is loaded only when both were taken.
    * - ring node
      - First node of the ring (hop 0), with ``flag_base`` and the top's error counters
        as core-domain registers.
@@ -363,7 +368,9 @@ access to a core-domain register made during the reset or the walk completes at 
 with the error bit set and has no effect, and an access already open in the handshake
 when the reset arrives is abandoned and completes with the error bit set. The top keeps
 its core-ready flag low until every slice has raised ``db_ready``, and each slice
-serves ring accesses only after its own walk.
+serves ring accesses only after its own walk. The section Where requests meet of the
+Mollendo-STQ interface gives the few ``ring_clk`` cycles around the reset and around
+the end of the walk in which the outcome is free.
 
 A ring reset alone sets every ring node to send BUSY and clears the ring-domain staging
 registers. The core keeps running and every register that the core uses keeps its
@@ -371,8 +378,9 @@ value, because all of them (``flag_base`` included) are core-domain registers. A
 commits all bits of a register at once in the core domain. A handshake that is open
 when the ring reset arrives is cleared on both sides by the synchronized copy of the
 ring reset, and the access it carried has taken effect entirely or not at all. After
-the release, a node accepts headers only once it has seen an IDLE word, so a header
-sent too early is lost or comes back unserved, and is never misread.
+the release, a node acts on headers only once it has seen an IDLE word on its own
+``ring_in``, so a DATA word is never misread as a header. The outcome of a header sent
+too early is given in the section Where requests meet of the Mollendo-STQ interface.
 
 The interface document lists what every port does while each domain is in reset.
 
@@ -799,7 +807,8 @@ These weaknesses are known from reasoning about the design and are not corrected
 * Posts have priority over descriptor reads of their bank. Posts to one bank in every
   cycle stall the reads of that bank for as long as they last.
 * A ring node has no time-out. If ``core_clk`` stops during a core access, the node
-  waits for ever and sends IDLE, and the ring master gets no answer.
+  sends IDLE while ``core_clk`` is stopped and completes the access when it runs again,
+  so the ring master gets no answer until then.
 * A ring node abandons an access when the core stops being ready. If the core is ready
   again within about 3 ``ring_clk`` cycles, an abandoned write can still be performed
   while the ring has reported an error. A core reset always keeps ``core_ready`` low for
