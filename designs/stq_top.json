@@ -73,7 +73,8 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=completion_runs"
     ],
     "timescale": "1ns/1ps"
   },

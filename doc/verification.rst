@@ -59,6 +59,13 @@ that the interface document leaves free are not checked as fixed.
    * - ``backpressure``
      - Low ready on every lane, on ``m_axi`` and on ``cevt``, and long holds on
        each.
+   * - ``completion_runs``
+     - Events one a cycle in runs of four for lane 0 and then lane 1, with
+       ``m_axi`` always ready and each lane's tracking FIFO full beforehand. Fails
+       if ``cevt_ready`` falls or a cycle passes without a flag write between the
+       first and the last, and prints ``completion_ready_low_cycles`` and
+       ``completion_flags_per_cycle``. It checks this one lane pattern and seed,
+       without ``m_axi`` stalls.
 
 All runs together take about 5 s of simulation. The figures of the first whole
 sign-off run of the slice are 4.000 doorbells and 4.000 descriptors per cycle and a

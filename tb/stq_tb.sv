@@ -307,6 +307,7 @@ module stq_tb;
 
   int owed[$];
   int forced_events[$];
+  int planned_events[$];
   bit cevt_taken;
 
   always @(negedge core_clk) begin
@@ -321,6 +322,11 @@ module stq_tb;
     return word;
   endfunction
 
+  function automatic int oldest_owed(int lane);
+    foreach (owed[i]) if (owed[i] == lane) return i;
+    return -1;
+  endfunction
+
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
       cevt_valid = 0;
@@ -330,6 +336,17 @@ module stq_tb;
         if (forced_events.size() > 0) begin
           cevt_valid = 1;
           cevt_data = event_word(forced_events.pop_front());
+        end else if (planned_events.size() > 0) begin
+          int pick;
+
+          // A planned event waits for a descriptor of its lane, so that it is never unexpected.
+          pick = oldest_owed(planned_events[0]);
+          if (pick >= 0) begin
+            cevt_valid = 1;
+            cevt_data = event_word(owed[pick]);
+            owed.delete(pick);
+            void'(planned_events.pop_front());
+          end
         end else if (owed.size() > 0 && event_budget != 0 && random.percent(event_percent)) begin
           int pick;
           pick = event_random_order ? int'(random.below(owed.size())) : 0;
@@ -770,6 +787,7 @@ module stq_tb;
     desc_ready = 4'b0;
     owed.delete();
     forced_events.delete();
+    planned_events.delete();
     cevt_valid = 0;
     m_axi_awready = 0;
     m_axi_wready = 0;
@@ -899,17 +917,19 @@ module stq_tb;
     return burst;
   endfunction
 
-  // one beat that rings the same group on all four slices
-  function automatic void ring_every_slice(int group, logic [23:0] number);
+  // one beat that rings the same group on all four slices, or on the lanes given
+  function automatic void ring_every_slice(int group, logic [23:0] number, bit [3:0] lanes = 4'b1111);
     stq_tb_burst burst = make_burst(group_address(group), 1, 3'd5, BURST_INCR);
-    for (int lane = 0; lane < 4; lane++) put_lane(burst, 0, lane, doorbell_word(number));
+    for (int lane = 0; lane < 4; lane++) if (lanes[lane]) put_lane(burst, 0, lane, doorbell_word(number));
     queue_burst(burst);
   endfunction
 
   function automatic void setup_every_slice(int group, logic [23:0] expected, int first, int last, int length,
-                                            bit enable = 1);
+                                            bit enable = 1, bit [3:0] lanes = 4'b1111);
     stq_tb_burst burst = make_burst(16'h2000 + group_address(group), 1, 3'd5, BURST_INCR);
-    for (int lane = 0; lane < 4; lane++) put_lane(burst, 0, lane, setup_word(expected, first, last, length, enable));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) put_lane(burst, 0, lane, setup_word(expected, first, last, length, enable));
+    end
     queue_burst(burst);
   endfunction
 
@@ -941,15 +961,15 @@ module stq_tb;
   function automatic bit core_busy();
     if (aw_queue.size() > 0 || w_queue.size() > 0 || b_queue.size() > 0) return 1;
     if (model.waiting_chains(0) > 0 || desc_valid != 4'b0) return 1;
-    if (owed.size() > 0 || forced_events.size() > 0 || cevt_valid) return 1;
+    if (owed.size() > 0 || forced_events.size() > 0 || planned_events.size() > 0 || cevt_valid) return 1;
     if (model.flags_waiting > 0 || flag_responses.size() > 0 || m_axi_bvalid) return 1;
     return 0;
   endfunction
 
   function automatic string busy_reason();
-    return $sformatf("aw %0d w %0d b %0d chains %0d desc_valid %b owed %0d cevt %b flags %0d m_axi B %0d",
+    return $sformatf("aw %0d w %0d b %0d chains %0d desc_valid %b owed %0d planned %0d cevt %b flags %0d m_axi B %0d",
                      aw_queue.size(), w_queue.size(), b_queue.size(), model.waiting_chains(0), desc_valid,
-                     owed.size(), cevt_valid, model.flags_waiting, flag_responses.size());
+                     owed.size(), planned_events.size(), cevt_valid, model.flags_waiting, flag_responses.size());
   endfunction
 
   task automatic wait_quiet(int limit = 8000);
@@ -2178,6 +2198,137 @@ module stq_tb;
     check_counters();
   endtask
 
+  // completion events in runs of four per lane
+
+  localparam bit [3:0] EVENT_RUN_LANES = 4'b0011;
+  localparam int EVENT_RUN_GROUPS = 8;
+  localparam int EVENT_RUN_DOORBELLS = 3 * TRACK_ENTRIES;
+  localparam int EVENT_RUN_LENGTH = 4;
+
+  // wait for full tracking FIFOs and an idle host
+  task automatic wait_tracking_full(int limit = 4000);
+    int waited = 0;
+    bit full = 0;
+    while (!full) begin
+      @(posedge core_clk);
+      full = aw_queue.size() == 0 && w_queue.size() == 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (EVENT_RUN_LANES[lane] && model.tracking[lane].size() < TRACK_ENTRIES) full = 0;
+      end
+      waited++;
+      if (waited > limit) begin
+        fail({"tracking FIFOs never filled: ", busy_reason()});
+        return;
+      end
+    end
+  endtask
+
+  // One event a cycle gives one record and one flag write a cycle, and with m_axi always ready
+  // nothing else may lower cevt_ready. The flag window opens at the first flag write and closes at
+  // the last, which leaves out the pipeline's fill and drain.
+  task automatic measure_completion_run(int events);
+    int event_cycles = 0;
+    int taken = 0;
+    int ready_low = 0;
+    int starved = 0;
+    int unsigned first_flag = 0;
+    int unsigned last_flag = 0;
+    int written = 0;
+    int apart = 0;
+    int window;
+    int waited = 0;
+    real flags_per_cycle;
+    while (taken < events || written < events) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 8 * events + 200) begin
+        fail($sformatf("completion run stuck after %0d of %0d events and %0d flag writes", taken, events, written));
+        return;
+      end
+
+      // count the event handshakes
+      if (cevt_valid) begin
+        event_cycles++;
+        if (cevt_ready) taken++;
+        else ready_low++;
+      end else if (event_cycles > 0 && taken < events) begin
+        starved++;
+      end
+
+      // count the flag writes by their AW, whose W must be taken with it
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (written == 0) first_flag = cycle;
+        last_flag = cycle;
+        written++;
+        if (!(m_axi_wvalid && m_axi_wready)) apart++;
+      end
+
+      // report progress
+      if (waited % 64 == 0) begin
+        note($sformatf("%0d events taken, cevt_ready low in %0d of %0d cycles, %0d flag writes", taken, ready_low,
+                       event_cycles, written));
+      end
+    end
+
+    window = int'(last_flag - first_flag) + 1;
+    flags_per_cycle = real'(written) / real'(window);
+    note($sformatf("%0d events in %0d cycles, cevt_ready low in %0d", taken, event_cycles, ready_low));
+    note($sformatf("%0d flag writes in %0d cycles, %0.3f a cycle", written, window, flags_per_cycle));
+    if (starved > 0) begin
+      fail($sformatf("no event offered in %0d cycles of the run, for want of a descriptor of its lane", starved));
+    end
+    if (ready_low > 0) begin
+      fail($sformatf("cevt_ready low in %0d of %0d cycles of back-to-back events with m_axi always ready", ready_low,
+                     event_cycles));
+    end
+    if (written != window) begin
+      fail($sformatf("%0.3f flag writes a cycle during back-to-back events, expected 1.000 (%0d cycles without one)",
+                     flags_per_cycle, window - written));
+    end
+    if (apart > 0) begin
+      fail($sformatf("AW and W of %0d flag writes taken in different cycles with m_axi always ready", apart));
+    end
+  endtask
+
+  task automatic run_completion_runs();
+    logic [23:0] number[EVENT_RUN_GROUPS];
+    int events = 0;
+    write_flag_base(random.next());
+
+    // set up one-descriptor chains that each request a completion
+    for (int lane = 0; lane < 4; lane++) if (EVENT_RUN_LANES[lane]) post_range(lane, 0, EVENT_RUN_GROUPS, 100);
+    for (int group = 0; group < EVENT_RUN_GROUPS; group++) begin
+      number[group] = random_start();
+      setup_every_slice(group, number[group], group, group, 1, 1, EVENT_RUN_LANES);
+    end
+    wait_quiet();
+
+    // Hold the events and ring three times the tracking depth, so that each lane keeps
+    // descriptors owed through the run while the rest wait behind its full tracking FIFO.
+    note($sformatf("%0d doorbells on each of lanes %b, events held", EVENT_RUN_DOORBELLS, EVENT_RUN_LANES));
+    event_percent = 0;
+    for (int k = 0; k < EVENT_RUN_DOORBELLS; k++) begin
+      ring_every_slice(k % EVENT_RUN_GROUPS, number[k % EVENT_RUN_GROUPS], EVENT_RUN_LANES);
+      number[k % EVENT_RUN_GROUPS] = number[k % EVENT_RUN_GROUPS] + 24'd1;
+    end
+    wait_tracking_full();
+    wait_cycles(16);
+    note($sformatf("tracking full, %0d descriptors owed, %0d chains waiting", owed.size(), model.waiting_chains(0)));
+
+    // plan one event a cycle in runs of four per lane
+    for (int k = 0; k < EVENT_RUN_DOORBELLS / EVENT_RUN_LENGTH; k++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!EVENT_RUN_LANES[lane]) continue;
+        for (int n = 0; n < EVENT_RUN_LENGTH; n++) planned_events.push_back(lane);
+        events += EVENT_RUN_LENGTH;
+      end
+    end
+    measure_completion_run(events);
+    event_percent = 100;
+    wait_quiet();
+    check_counters();
+  endtask
+
   // main
 
   // Every bench variable is set here, because gate-level runs start them at random values.
@@ -2283,6 +2434,7 @@ module stq_tb;
         run_random(420);
       end
       "backpressure": run_backpressure();
+      "completion_runs": run_completion_runs();
       default: fail({"unknown test ", test_name});
     endcase
     note("done");
