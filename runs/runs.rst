@@ -231,3 +231,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router); sign-off's routing check: 669 violations between two nets, 665 of them beside a net of a held route
      - 146.9 x 91.8
+   * - clean-5
+     - ``stq_slice``
+     - af3031e (started at fc3ccd8, brought forward during the slice's route), ``make signoff`` in a fresh clone from an empty build folder (``runs/clean-5.rst``)
+     - routed repair's whole-level route
+     - +6.7 (route stage)
+     - 0
+     - +0.2 (route stage)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8

@@ -1,0 +1,175 @@
+Clean run clean-5 (the design with the completion engine's hold registers)
+==========================================================================
+
+Clean-5 is ``make signoff`` in a fresh clone with an empty build folder under
+``/var/cache``, at the flow's pinned thread counts. It started at 18:09:06 UTC on
+2026-12-24 at fc3ccd8 and was brought forward at 18:40 to af3031e, during the slice's
+detailed route. The commits between them change only the bench, its list of runs and
+the documents, which no stage of the flow reads, so every stage of the run has the
+inputs of af3031e. It is the first run with the completion engine's hold registers
+(2795d47) and the global route's tightened port budgets (fc3ccd8). The project's CI ran
+beside it for 15 minutes during the slice's route.
+
+The machine is faster than clean-4's: the same slice stages took about half as long
+(detailed route 84 min against 200 min), and placement repair and the clock tree gave
+clean-4's figures exactly.
+
+Slice stages
+------------
+
+.. list-table:: Slice stages of clean-5 (af3031e, flow's own timer; routed stages on extracted parasitics)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Hold WNS FF (ps)
+     - core_clk port skew SS (ps)
+     - Cells
+     - Utilization (%)
+     - Run time
+     - Ended (h:mm from start)
+   * - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14 s
+     - 0:00
+   * - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 84 s
+     - 0:02
+   * - placement repair
+     - +107.3
+     - -0.2
+     - -
+     - 15,679
+     - 49.7
+     - 47 s
+     - 0:03
+   * - clock tree
+     - +13.4
+     - +3.4
+     - 20.4
+     - 20,451
+     - 53.2
+     - 131 s
+     - 0:05
+   * - global route
+     - +0.2
+     - +8.0 (port budgets 8 ps tighter)
+     - 20.0
+     - 20,964
+     - 53.5
+     - 232 s
+     - 0:09
+   * - detailed route
+     - +6.7
+     - +0.2
+     - 19.3
+     - 20,964
+     - 53.5
+     - 84 min
+     - 1:32
+
+The global route's hold repair added 445, 62 and 5 buffers in its three rounds; its
+second round first repaired setup (+3.4 to +1.6 ps). The detailed route took 13, 21,
+18, 11, 4, 1 and 13 minutes for its seven passes (7,606, 1,078, 930, 56, 11, 11 and 0
+violations).
+
+The input ports' hold after the route
+-------------------------------------
+
+On clean-4's slice and in trial r1 the detailed route read hold -0.0 to +0.5 ps at FF
+on input-port paths that the global route had left at +8.0 ps. The global route now
+repairs those paths against budgets 8 ps tighter (fc3ccd8). Trials on the slice at this
+flow, from synthesis:
+
+.. list-table:: Global route trials of the slice (hold at FF on the stage's own budgets)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold buffers per round
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - g2
+     - port budgets 8 ps tighter during repair, the SDC read again at the end
+     - 442, 72, 20
+     - -8.9
+     - +8.0
+   * - g2, read-back only
+     - the SDC read again after the stage's estimate, on the unchanged database
+     - -
+     - +4.7 (from +10.3)
+     - +8.0
+   * - g2, without the read-back
+     - as g2, reported on the tightened budgets
+     - 442, 72, 20
+     - -5.5
+     - +8.0
+   * - g3
+     - a round repairs setup first when it is missed
+     - 442, 72, 20 and a setup round
+     - +9.7
+     - +8.0
+
+In g2 the hold buffers that crowded the west edge lengthened the crec_ready port path to
+the track's record gate (+10.5 to -5.5 ps); g3's setup round mended it. Reading the SDC
+again after the stage's estimate chooses another reference pin and moves every port
+budget, so it was dropped.
+
+On clean-5's route the worst input-port path at FF ends at
+``u_read.post_bank_reg/D`` at +10.1 ps, against -0.0 ps in trial r1, so the port paths
+are mended. The route still reads +0.2 ps at FF, now on scan shift paths between
+neighbouring registers (``u_output.buffer_data[46]_reg/SI`` +0.2 ps,
+``fetch_seq[4]_reg/SI`` +1.2 ps, nine more under the floor of 6 ps), which the global
+route had left at +8.0 ps or more. So these short nets also lose about 8 ps from the
+global route's estimate to the extraction, and the paths between registers did not
+keep their slack, as the comment in ``flow/global_route.tcl`` says they did. The
+routed repair therefore ran, with a whole-level route.
+
+The worst of these paths, read at the end of the global route (its database, routed
+again incrementally, on the stage's estimate) and on the route's extraction, both with
+the SDC read after the parasitics:
+
+.. list-table:: u_track.entry_seq[476]_reg to u_output.buffer_data[46]_reg/SI at FF
+   :header-rows: 1
+
+   * - Term
+     - Global route (ps)
+     - Route (ps)
+   * - launch clock at CLK
+     - 161.3
+     - 151.9
+   * - QN load (fF)
+     - 11.7
+     - 7.2
+   * - clock to QN
+     - 52.4
+     - 43.3
+   * - data arrival
+     - 218.6
+     - 198.1
+   * - capture clock at CLK
+     - 200.1
+     - 187.0
+   * - data required
+     - 209.6
+     - 197.9
+   * - slack
+     - +9.0
+     - +0.2
+
+The clock paths move together (launch 9.4 ps and capture 13.1 ps earlier, CRPR and
+hold time included in the required time), and most of the loss is the data net: the
+stage's estimate gives the scan net 11.7 fF where the extraction finds 7.2 fF, so the
+register's clock-to-output is 9.1 ps slower at the global route than after it. Hold
+repaired on the estimate is therefore short by about that much on light nets between
+registers, which no margin of the flow now covers. This is the next cause to work on;
+nothing was changed for it in clean-5.

@@ -22,6 +22,19 @@ The specification is in `doc/specification.rst`, every port and register in
 
 ## Status
 
+**Main's RTL differs from release 1.0's, and main is not signed off.** Release 1.0's
+completion engine gave a slice's record slot to that slice for one more cycle after it
+took a record, so with events one a cycle for one lane and then another, a cycle was
+lost at each change of lane: 0.80 flag writes a cycle and `cevt_ready` low in about a
+fifth of the cycles, against one flag write a cycle in the specification (bench run
+`completion_runs`, which fails on release 1.0's engine). Since 2795d47 each slice's
+record waits in a hold register of its own and the grant is taken over the records
+held in the next cycle, so the run gives 1.000 flag writes a cycle with `cevt_ready`
+always high. The change is inside the top, and the slice is unchanged. Clean run
+clean-5 (`runs/clean-5.rst`, af3031e) is the first layout of it: the slice has been
+through its detailed route and its routed repair's route; the top has not been laid
+out, so no level of main has a sign-off run yet.
+
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
 new machine, and its sign-off runs gave **SIGNOFF PASS at `stq_slice`** (27 checks
@@ -118,7 +131,9 @@ Release 1.0 rebuilds from its commit. The hand-off files are built by `make view
 `doc/integration.rst` lists the views, what each leaves out, the clock insertion, the
 IR and power per instance and the pin order (`doc/pins.rst`).
 
-Open items of the release, none of which fails a check: the known weaknesses below.
+Open items of the release, none of which fails a check: the known weaknesses below, and
+the lost flag-write cycle at each change of lane in its completion engine, which main
+repairs (Status).
 
 ## Known weaknesses
 
@@ -127,11 +142,24 @@ Open items of the release, none of which fails a check: the known weaknesses bel
   slice both routed repairs reported +8.0 ps and ended at +5.7 ps at FF, under the
   floor of 6 ps, on a scan path they had not buffered (`runs/clean-4.rst`). Since
   27acb2e the routed repairs read the endpoints under the margin on the extracted
-  parasitics first and buffer those that the resizer left as they were; tried on
-  clean-4's database (three endpoints took a buffer each), not yet in a whole run.
+  parasitics first and buffer those that the resizer left as they were; in clean-5's
+  routed repair three such endpoints (5.8 to 6.8 ps) took one buffer each and read
+  23.0 to 25.1 ps before the route.
   Neither repair stage judges its own result against the floor after its route; the
   local repair runs when the routed repair misses it, and the final stage carries on
   what the local repair leaves.
+- The global route's estimate gives light nets between registers more capacitance
+  than the extraction finds (clean-5's slice: a scan net of 11.7 fF against 7.2 fF),
+  so hold repaired there reads about 9 ps better than after the route. Clean-5's slice
+  route therefore read +0.2 ps at FF on scan shift paths, under the floor of 6 ps, and
+  the routed repair ran with a whole-level route (`runs/clean-5.rst`). The global
+  route's tightened port budgets (fc3ccd8) mended the input-port paths (+10.1 ps after
+  the route, against -0.0 ps in trial r1), but the comment above them in
+  `flow/global_route.tcl` says that the paths between registers kept their slack,
+  which clean-5 shows to be wrong; it stays as it is until clean-5 has ended, because
+  the flow's stages rerun when their scripts' content changes.
+- The bench run `completion_runs` checks one lane pattern (runs of four on lanes 0 and
+  1), one seed and no `m_axi` stalls.
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
   on a scan input inside the top (`u_host_slave.g_queue[1].entry_address[8]_reg` to
   `decode_post_data[30]_reg/SI`). A rebuild may move it by a few picoseconds.
