@@ -76,11 +76,46 @@ Slice stages
      - 53.5
      - 84 min
      - 1:32
+   * - routed repair
+     - +6.5
+     - +7.5
+     - 19.0
+     - 21,039
+     - 53.6
+     - 52 min
+     - 2:25
+   * - local repair
+     - +6.5
+     - +7.5
+     - 19.0
+     - 21,039
+     - 53.6
+     - 43 s
+     - 2:26
+   * - final
+     - +6.5
+     - +7.5
+     - 19.0
+     - 21,039
+     - 53.6
+     - 120 s
+     - 2:28
 
 The global route's hold repair added 445, 62 and 5 buffers in its three rounds; its
 second round first repaired setup (+3.4 to +1.6 ps). The detailed route took 13, 21,
 18, 11, 4, 1 and 13 minutes for its seven passes (7,606, 1,078, 930, 56, 11, 11 and 0
 violations).
+
+The routed repair read setup +6.7 ps and hold +0.2 ps at FF, and the resizer added 46
+hold buffers (it read +8.1 ps after them). Three endpoints that it left under the
+margin on the extracted parasitics, all scan inputs (5.8 to 6.8 ps), took one buffer
+each. With 75 cells added or resized and legalized (at most 10.5 um of movement), its
+whole-level route took five passes: 2,676, 2,622 and 2,617 violations after the first
+three (13 to 14 minutes each, nearly all metal spacing on M1 and M2, 1,815 and 794),
+then 5 and 0 (11 minutes and 48 s). On its extraction: setup +6.5 ps at SS, hold +7.5
+ps at FF and +16.5 ps at SS. The local repair found nothing to repair and kept that
+database, and the final stage left the figures as they were. The slice's abstract
+gives a core_clk insertion of 264.4 ps over 4,330 registers.
 
 The input ports' hold after the route
 -------------------------------------
@@ -171,5 +206,35 @@ hold time included in the required time), and most of the loss is the data net: 
 stage's estimate gives the scan net 11.7 fF where the extraction finds 7.2 fF, so the
 register's clock-to-output is 9.1 ps slower at the global route than after it. Hold
 repaired on the estimate is therefore short by about that much on light nets between
-registers, which no margin of the flow now covers. This is the next cause to work on;
-nothing was changed for it in clean-5.
+registers, which no margin of the flow now covers. The placement estimate gives the
+same net 11.4 fF, so the excess comes from the wire resistance and capacitance per
+micron that the estimates use (the kit's ``setRC.tcl``), not from the global route's
+guides; correlating them with the extraction is the next cause to work on. Nothing
+was changed for it in clean-5.
+
+Slice sign-off
+--------------
+
+The slice's sign-off run (``signoff run signoff/stq_slice.toml --record``, inside
+``make signoff``, beside the top's flow) gave **SIGNOFF PASS at stq_slice**: 27 checks
+passed, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable.
+
+.. list-table:: Slice sign-off figures of clean-5
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS
+     - +6.1 ps
+   * - hold slack, func FF (worst of all corners and modes)
+     - +7.5 ps
+   * - hold slack, func SS
+     - +16.2 ps
+   * - clock skew, port skew
+     - 36.0 ps, 19.0 ps
+   * - utilization
+     - 53.6%
+   * - power at the peak workload
+     - 17.95 mW
+   * - static IR drop
+     - 0.295% (2.06 mV)
