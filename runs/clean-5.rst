@@ -238,3 +238,101 @@ passed, with lock, frozen, antenna, rebuilt, levels, faults and record not appli
      - 17.95 mW
    * - static IR drop
      - 0.295% (2.06 mV)
+
+Top stages
+----------
+
+The top started 2 h 29 min after the run's start, once the slice's abstract was
+written, with the slice's sign-off run beside it.
+
+.. list-table:: Top stages of clean-5 (af3031e, flow's own timer)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Hold WNS FF (ps)
+     - core_clk port skew SS (ps)
+     - Cells
+     - Utilization (%)
+     - Run time
+     - Ended (h:mm from start)
+   * - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 s
+     - 2:29
+   * - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75 s
+     - 2:30
+   * - placement repair
+     - +36.7
+     - -31.4
+     - -
+     - 16,079
+     - 81.5
+     - 61 s
+     - 2:31
+   * - clock tree
+     - +8.5
+     - -0.9
+     - 62.4
+     - 24,907
+     - 82.6
+     - 204 s
+     - 2:35
+
+The top's outline is 187.97 x 389.07 um (73,136 um2, against the limit of 78,000),
+0.37 um wider than clean-2's, since the completion engine's hold registers widen the
+west strip. The slice's supply sources were written again for the top's grid, and the
+slice's IR check passed on them.
+
+The global route stage had not ended when the session's landing time came (over 85
+minutes in, against 4 minutes for the slice). Its log shows the hold rounds going
+wrong at the top:
+
+.. list-table:: Top global route rounds of clean-5 (stage log)
+   :header-rows: 1
+
+   * - Round
+     - Setup SS before (ps)
+     - Hold before (ps)
+     - What the round did
+   * - 1
+     - -
+     - -
+     - setup repair (11 endpoints), 1,249 hold buffers, legalized (at most 78 um)
+   * - 2
+     - -5.2
+     - -20.4
+     - setup mended on ``u_completion_engine.u_sram.u_macro/raddr_in[6]``, 2 hold
+       buffers (RSZ-0064), legalized
+   * - 3
+     - -1.0
+     - -5.0
+     - setup mended, 151 hold buffers to +8.0 ps, legalized (at most 8.5 um)
+   * - 4
+     - -63.3
+     - -56.8
+     - setup repair left -48.2 ps (RSZ-0062), hold repair of 1,780 endpoints under way
+
+Between rounds 3 and 4 the incremental global route routed clock nets again and
+dropped their non-default rule to relieve congestion (GRT-0273 on
+``core_clk_block_half4464``, ``ring_clk_blocks4465`` and five nets of skid FIFO 1's
+clock trees). Setup and hold then fell by about 60 ps, which fits a change of those
+trees' latency; the paths were not read, since the stage writes its database only at
+its end. The slice's stage gave no such warning. Why the clock nets were routed again
+was not found (legalizing the hold buffers may have moved clock buffers); keeping the
+tree's cells and the clock nets' routes fixed through the rounds is the next change to
+try for the top, and it is not in clean-5.
+
+Not run in this session: the top's detailed route and repairs, its sign-off run, the
+views and the project's checks. The run stops with the session; it can be restarted
+from its saved stages at af3031e, or started again once the global route is mended.

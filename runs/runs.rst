@@ -234,10 +234,20 @@ their hold figures are not repaired and say little. Area is the outline.
    * - clean-5
      - ``stq_slice``
      - af3031e (started at fc3ccd8, brought forward during the slice's route), ``make signoff`` in a fresh clone from an empty build folder (``runs/clean-5.rst``)
-     - routed repair's whole-level route
+     - detailed route (the row below gives the run's end)
      - +6.7 (route stage)
      - 0
      - +0.2 (route stage)
      - 0
      - 0 (router)
      - 146.9 x 91.8
+   * - clean-5
+     - ``stq_slice``, ``stq_top``
+     - af3031e, as the row above
+     - slice: final, **SIGNOFF PASS** at ``stq_slice``; top: stopped in its global route (round 4 of 5, after GRT-0273 on clock nets took setup to -63.3 ps and hold to -56.8 ps)
+     - slice +6.1 (sign-off); top -63.3 (global route, round 4)
+     - 0
+     - slice +7.5 (sign-off, FF)
+     - 0
+     - slice: sign-off's routing and drc checks pass
+     - 146.9 x 91.8; 188.0 x 389.1

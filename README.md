@@ -30,10 +30,15 @@ fifth of the cycles, against one flag write a cycle in the specification (bench 
 `completion_runs`, which fails on release 1.0's engine). Since 2795d47 each slice's
 record waits in a hold register of its own and the grant is taken over the records
 held in the next cycle, so the run gives 1.000 flag writes a cycle with `cevt_ready`
-always high. The change is inside the top, and the slice is unchanged. Clean run
-clean-5 (`runs/clean-5.rst`, af3031e) is the first layout of it: the slice has been
-through its detailed route and its routed repair's route; the top has not been laid
-out, so no level of main has a sign-off run yet.
+always high. The change is inside the top, and the slice's RTL is unchanged. Clean run
+clean-5 (`runs/clean-5.rst`, `make signoff` from an empty build folder at af3031e) is
+the first layout of it. Its slice gave **SIGNOFF PASS at `stq_slice`** (27 checks
+passed; setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.295%). Its top did not get
+through its global route in the session: between two hold rounds the incremental
+global route routed clock nets again without their non-default rule (GRT-0273), and
+setup and hold fell to -63.3 and -56.8 ps. **The top of main is not laid out or signed
+off**, so main as a whole is not signed off, and the completion engine's repair is in
+no signed-off layout. The top's global route is the next work.
 
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
