@@ -163,6 +163,11 @@ repairs (Status).
   `flow/global_route.tcl` says that the paths between registers kept their slack,
   which clean-5 shows to be wrong; it stays as it is until clean-5 has ended, because
   the flow's stages rerun when their scripts' content changes.
+- The top's global route can route clock nets again between its hold rounds and drop
+  their non-default rule for congestion (GRT-0273): in clean-5 that took the top from
+  setup -1.0 ps and hold -5.0 ps to -63.3 and -56.8 ps in one round
+  (`runs/clean-5.rst`). The flow does not yet keep the tree's cells and routes fixed
+  through the rounds, and the top of main has no routed layout.
 - The bench run `completion_runs` checks one lane pattern (runs of four on lanes 0 and
   1), one seed and no `m_axi` stalls.
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
