@@ -212,6 +212,11 @@ micron that the estimates use (the kit's ``setRC.tcl``), not from the global rou
 guides; correlating them with the extraction is the next cause to work on. Nothing
 was changed for it in clean-5.
 
+.. figure:: units-clean-5-slice.png
+
+   The slice's final database of clean-5, drawn by ``make pictures``
+   (``flow/unit_picture.py``): standard cells by unit, SRAMs outlined.
+
 Slice sign-off
 --------------
 
