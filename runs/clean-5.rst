@@ -299,8 +299,9 @@ The top's outline is 187.97 x 389.07 um (73,136 um2, against the limit of 78,000
 west strip. The slice's supply sources were written again for the top's grid, and the
 slice's IR check passed on them.
 
-The global route stage had not ended when the session's landing time came (over 85
-minutes in, against 4 minutes for the slice). Its log shows the hold rounds going
+The global route stage had not ended when the run was stopped at the session's
+landing time, at 22:44 UTC (4 h 35 min from the start, 121 minutes into the stage,
+in round 4's hold repair of 1,780 endpoints; the slice's stage took 4 minutes). Its log shows the hold rounds going
 wrong at the top:
 
 .. list-table:: Top global route rounds of clean-5 (stage log)
