@@ -182,6 +182,13 @@ dict for {root iterms} $block_pins {
 estimate_parasitics -placement
 detailed_placement -max_displacement 150
 
+# Take crossing clock nets through a channel
+if {[info exists ::env(ROUTE_PLAN)]} {
+  source $::env(ROUTE_PLAN)
+  plan_crossing_nets [plan_clock_nets] clock
+  detailed_placement -max_displacement 150
+}
+
 # Time the tree from here on, with port budgets against the mean register arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

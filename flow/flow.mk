@@ -123,7 +123,7 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
 define openroad_stage
 $$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl flow/repair.tcl flow/cuts.tcl flow/balance.tcl \
-	  $$(if $$(filter global_route eco touchup,$(2)),$$($(1)_PLAN)) \
+	  $$(if $$(filter cts global_route eco touchup,$(2)),$$($(1)_PLAN)) \
 	  $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS) $$(if $$(filter route eco touchup,$(2)),ROUTE_THREADS=$$(ROUTE_THREADS))
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs

@@ -161,11 +161,15 @@ proc plan_slice_drivers {clock_nets} {
 # drives the far loads. A crossing driven from its own place detoured up to 90 um in a
 # strip to reach a channel, and a BUFx12f beside the driver left 0.413 ns of slew at
 # the far side (top-dev-2). A slice pin counts on the side of the column that it faces.
-# Clock nets are listed but left to the tree.
+# The global route leaves clock nets to the tree. The clock tree stage asks for them
+# alone once the tree is legal, so that the estimate that balances the tree runs
+# through the channel as the route will: on clean-5's top a crossing clock net detoured
+# 92 um to reach a channel, and its branch came 60 ps later at global route than the
+# tree stage had balanced it.
 proc plan_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-proc plan_crossing_nets {clock_nets} {
+proc plan_crossing_nets {clock_nets {kind_planned data}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set west_edges {}
@@ -178,8 +182,17 @@ proc plan_crossing_nets {clock_nets} {
   set column_east [expr {[tcl::mathfunc::max {*}$east_edges] / double($units)}]
   set middle [expr {($column_west + $column_east) / 2.0}]
   set mouths [lmap box [channel_boxes] {expr {([lindex $box 1] + [lindex $box 3]) / 2.0}}]
-  set report [open $::env(BUILD_DIR)/reports/channel_nets.rpt w]
-  puts $report "# Nets with pins on both sides of the slice column, before global routing"
+  if {$kind_planned eq "data"} {
+    set report [open $::env(BUILD_DIR)/reports/channel_nets.rpt w]
+    puts $report "# Nets with pins on both sides of the slice column, before global routing"
+    set far_cell $::env(PLAN_FAR_BUFFER)
+    set channel_cell $::env(PLAN_CHANNEL_BUFFER)
+  } else {
+    set report [open $::env(BUILD_DIR)/reports/channel_clock_nets.rpt w]
+    puts $report "# Clock nets with pins on both sides of the slice column, once the tree is built"
+    set far_cell $::env(CTS_ROOT_BUFFER)
+    set channel_cell $::env(CTS_ROOT_BUFFER)
+  }
   puts $report "# name kind driver pins_west pins_east span_um"
   set crossing 0
   set buffered 0
@@ -230,10 +243,13 @@ proc plan_crossing_nets {clock_nets} {
     lappend xs [lindex $driver_point 0]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set kind [expr {[dict exists $clock_nets [$net getName]] ? "clock" : "data"}]
+    if {$kind_planned eq "clock" && $kind ne "clock"} {
+      continue
+    }
     puts $report [format "%s %s %s %d %d %.1f" [$net getName] $kind $driver_name \
       [expr {$driver_west ? [llength $near] : [llength $far]}] [expr {$driver_west ? [llength $far] : [llength $near]}] $span]
     set far_iterms [lmap load $far {lindex $load 0}]
-    if {$kind eq "clock" || "" in $far_iterms || [plan_driver_is_tie $net]} {
+    if {$kind ne $kind_planned || "" in $far_iterms || [plan_driver_is_tie $net]} {
       continue
     }
     set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1 1}]] / [llength $far]}]
@@ -242,23 +258,55 @@ proc plan_crossing_nets {clock_nets} {
     set near_x [expr {$driver_west ? $column_west - $::env(PLAN_STRIP_REACH) : $column_east + $::env(PLAN_STRIP_REACH)}]
     set far_x [expr {$driver_west ? $column_east + $::env(PLAN_STRIP_REACH) : $column_west - $::env(PLAN_STRIP_REACH)}]
     set pins [lmap iterm $far_iterms {plan_sta_pin $iterm}]
-    insert_buffer -buffer_cell $::env(PLAN_FAR_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list $far_x $mouth] -buffer_name plan_far -net_name plan_far_net
+    set prefix [expr {$kind_planned eq "data" ? "plan" : "plan_clock"}]
+    insert_buffer -buffer_cell $far_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $far_x $mouth] -buffer_name ${prefix}_far -net_name ${prefix}_far_net
     set far_buffer [[[[lindex $far_iterms 0] getNet] getFirstOutput] getInst]
     set input [get_pins [$far_buffer getName]/A]
-    insert_buffer -buffer_cell $::env(PLAN_CHANNEL_BUFFER) -net [get_nets -of_objects $input] -load_pins [list $input] \
-      -location [list $near_x $mouth] -buffer_name plan_channel -net_name plan_channel_net
+    insert_buffer -buffer_cell $channel_cell -net [get_nets -of_objects $input] -load_pins [list $input] \
+      -location [list $near_x $mouth] -buffer_name ${prefix}_channel -net_name ${prefix}_channel_net
     incr buffered
   }
   close $report
-  puts "plan: $crossing nets cross the slice column, $buffered between a $::env(PLAN_CHANNEL_BUFFER) and a $::env(PLAN_FAR_BUFFER) at a channel's mouths"
+  puts "plan: $crossing nets cross the slice column, $buffered $kind_planned nets between a $channel_cell and a $far_cell at a channel's mouths"
+}
+
+# Hold the clock tree's cells in place through the global route stage's repairs, so
+# that its incremental route leaves the tree's nets alone. On clean-5's top it routed
+# clock nets again after a round (GRT-0273) and setup and hold fell by about 60 ps, and
+# a trial with the cells free only during its own legalizations stopped with GRT-0183
+# on a clock net that the repair's legalization had moved. The stage's own script is
+# shared with the slice, so the plan releases the cells just before the stage writes
+# its database.
+proc plan_hold_tree {} {
+  set ::plan_held {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+      [$driver getInst] setPlacementStatus LOCKED
+      lappend ::plan_held [[$driver getInst] getName]
+    }
+  }
+  puts "plan: [llength $::plan_held] clock tree cells held in place"
+  trace add execution ::write_db enter plan_release_tree
+}
+proc plan_release_tree {args} {
+  set block [ord::get_db_block]
+  foreach name $::plan_held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "plan: [llength $::plan_held] clock tree cells released"
 }
 
 proc plan_nets {} {
   set clock_nets [plan_clock_nets]
   plan_slice_drivers $clock_nets
-  plan_crossing_nets $clock_nets
+  plan_crossing_nets $clock_nets data
   detailed_placement -max_displacement 50
   check_placement -verbose
   estimate_parasitics -placement
+  plan_hold_tree
 }
