@@ -79,7 +79,9 @@ stq_top_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakere
 stq_top_SYNTH_LIBS := $(sort $(stq_top_MACRO_LIBS) $(stq_slice_MACRO_LIBS))
 stq_top_SDC := constraints/stq_top_func.sdc
 stq_top_SDC_FILES := constraints/stq_top_func.sdc constraints/stq_top_common.sdc
-stq_top_FLOORPLAN := CHANNEL=6.0 CORE_MARGIN=1.7 STRIP_UTILIZATION=0.50 WEST_SHARE=0.65 MIN_STRIP_LOGIC=8.0 REPAIR_GROWTH=0.10 HALO=3.0
+# The east strip carries every north-south route of the east side's logic and pins: at
+# 11 um wide it left the global route's repaired nets no room (clean-5)
+stq_top_FLOORPLAN := CHANNEL=6.0 CORE_MARGIN=1.7 STRIP_UTILIZATION=0.30 WEST_SHARE=0.40 MIN_STRIP_LOGIC=8.0 REPAIR_GROWTH=0.10 HALO=3.0
 stq_top_MACROS :=
 stq_top_ROUTING := MIN_LAYER=M2 MAX_LAYER=M7
 stq_top_PLACE := PLACE_DENSITY=0.60 SLVT_LIMIT=0.32 MACRO_GATE_CELL=ICGx4_ASAP7_75t_L PAD_MASTERS="$(PAD_MASTERS)" PAD_SITES=1
@@ -89,7 +91,9 @@ stq_top_CLOCK = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS="BUFx4_ASAP7_75t_
   CTS_LEAF_PERCENTILE=0.98 CTS_LEAF_BUFFER=BUFx2_ASAP7_75t_L CTS_LEAF_STEP=15 \
   CTS_LEAF_CLOCKS=core_clk CTS_LEAF_ROUNDS=12 CTS_LEAF_GROUP=latest CTS_LEAF_REACH=15 CTS_LEAF_SPAN=60 \
   CTS_MAX_WIRE=100 HOLD_MARGIN=8 HOLD_SETUP_MARGIN=30 ECO_HOLD_MARGIN=8 ROUTED_HOLD_FLOOR=6 HOLD_BUFFER=BUFx2_ASAP7_75t_L GR_HOLD_ROUNDS=5 ECO_SKEW_LIMIT=40 PORT_SKEW_LIMIT=48 ECO_SLEW_MARGIN=5
-stq_top_ROUTE := LAYER_ADJUSTMENTS="M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2" GR_SLEW_MARGIN=10 GR_PORT_HOLD_MARGIN=8 GR_MAX_WIRE=150 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
+# The wire bound stays above the 155 um between the plan's mouth buffers, which a wire
+# buffer in the middle of a channel could not leave for a row
+stq_top_ROUTE := LAYER_ADJUSTMENTS="M2 0.45 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2" GR_SLEW_MARGIN=10 GR_PORT_HOLD_MARGIN=8 GR_MAX_WIRE=160 TOUCHUP_SLEW_MARGIN=5 TOUCHUP_SIZE_ROUNDS=6 TOUCHUP_SPLIT_REACH=20 TOUCHUP_HIGH_LAYER=M4 TOUCHUP_CLOCK_REACH=20
 # The top's plan for the nets that cross the slice column: one driver for each slice on
 # nets into several slices, a strong driver for the far side of each crossing net, and
 # no M2 or M3 in the channels
