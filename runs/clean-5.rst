@@ -342,3 +342,90 @@ try for the top, and it is not in clean-5.
 Not run in this session: the top's detailed route and repairs, its sign-off run, the
 views and the project's checks. The run stops with the session; it can be restarted
 from its saved stages at af3031e, or started again once the global route is mended.
+
+The top at e90ec54
+------------------
+
+Clean-5's first global route at the top began with hold at -68.2 ps at FF, against
+-0.9 ps at the end of the tree stage, and put in 1,249 hold buffers. Its worst path
+ends on ``g_egress[1].u_lane.skid_data[78]_reg/SI``, whose capture clock crosses the
+slice column on ``clknet_1_1_1_core_clk``. That net's driver stands at (24, 243) in
+the west strip and its load buffer at (178, 243) in the east strip. The tree stage's
+estimate takes the straight line between them, over a slice, while the global route
+takes the net up to the channel at y = 289 and back (92 um more, 49.3 fF), and the
+load buffer then took 127.2 ps at FF. Eight clock nets cross the column in this way.
+
+Since e90ec54 the tree stage gives each crossing clock net the plan's pair of mouth
+buffers (a BUFx12 at each end of the nearest channel) once the tree is legal and
+before it is balanced, and the top's plan holds the clock tree's 4,554 cells in place
+through the global route stage. At 23:33 UTC the clean clone was brought forward to
+e90ec54 and ``make top-final`` was started on clean-5's build. The slice's tree stage
+ran again, because its script had changed, and wrote the same database byte for byte,
+so none of the slice's later stages ran. The top ran from its tree stage.
+
+.. list-table:: Top, tree stage and start of the global route (flow's own reports)
+   :header-rows: 1
+
+   * - Figure
+     - Clean-5 (af3031e)
+     - e90ec54
+   * - tree stage: balance buffers, hold buffers
+     - 2,615, 3,402
+     - 3,714, 889
+   * - tree stage: setup SS, hold FF (ps)
+     - +8.5, -0.9
+     - +5.9, -15.7 (RSZ-0064)
+   * - tree stage: core_clk mean latency SS, skew SS, port skew SS (ps)
+     - 527.0, 93.9, 62.4
+     - 589.7, 107.6, 60.8
+   * - tree stage: cells
+     - 24,907
+     - 27,703
+   * - global route, first estimate: setup SS, hold FF (ps)
+     - -105.3, -68.2
+     - -22.2, -39.8
+   * - global route, first round: hold buffers
+     - 1,249
+     - 15 (hold +1.4 ps, RSZ-0064)
+
+The crossings now come out about 60 ps late on the tree stage's own estimate, so the
+balancing delays the rest of the tree to meet them: 1,099 more balance buffers and a
+mean latency 63 ps longer. Its hold repair left -15.7 ps at FF where the setup margin
+of 30 ps stopped it, and the global route's first round met setup (+9.6 ps) and left
+hold at +1.4 ps for the same reason.
+
+The stage then legalized the round's buffers and routed the changed nets again, and
+that incremental route did not end: after 1 h 45 min it was still maze routing (a
+debugger's stack showed ``GlobalRouter::endIncremental``), and late in that time it
+dropped the non-default rule of two clock nets for congestion (GRT-0273 on
+``clknet_0_u_event_steer.g_queue[1].entry_clock`` and a balance net), although their
+cells were held. The run was stopped at 02:07 UTC, 2 h 26 min into the top's global
+route stage. The first trial of the held tree, with the cells free only during the
+stage's own legalizations, had stopped earlier with GRT-0183 (heap underflow during 3D
+maze routing) on a clock net below a balance buffer.
+
+Scratch runs on the same tree database, outside the flow's stamps (4 threads each),
+looked for the cause. The first global route takes 12 s with 13 extra iterations
+and ends with no overflow. Hold repair alone then puts in 2,274 hold buffers to reach
++8.0 ps at FF, and after their legalization:
+
+.. list-table:: Routing the legalized database again (scratch runs)
+   :header-rows: 1
+
+   * - Route
+     - Result
+   * - incremental, as the stage does
+     - not ended after 38 minutes; stopped
+   * - fresh, the stage's layer adjustments
+     - not ended after 35 minutes (three passes of 50 extra iterations); stopped
+   * - fresh, non-default rules taken off the 1,288 clock nets that had one
+     - ended after 268 s with 135 overflows (M3 45, M5 50, M7 37)
+   * - fresh, M2 and M3 adjustments lowered to 0.45 and 0.3
+     - ended with 9 overflows
+
+All the overflows of the run without non-default rules are vertical, in the east strip
+(x from 170 to 186 um, y from 160 to 200 um). The east strip is 11.0 um wide, the
+least that the floorplan gives a strip, and every north-south run of the east side's
+logic and its 586 pins shares it, so the repair's buffers there leave the router no
+room. The next trial (top-strip-1) widens the east strip and lowers the top's M2 and
+M3 adjustments.

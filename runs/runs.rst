@@ -251,3 +251,23 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - slice: sign-off's routing and drc checks pass
      - 146.9 x 91.8; 188.0 x 389.1
+   * - clean-5, top at e90ec54
+     - ``stq_top``
+     - e90ec54, ``make top-final`` on clean-5's build (``runs/clean-5.rst``)
+     - global route, stopped after 2 h 26 min in round 1's incremental route (east strip without room)
+     - +9.6 (global route, before its legalization)
+     - 0
+     - +1.4 (global route, before its legalization, RSZ-0064)
+     - not finished
+     - not routed
+     - 188.0 x 389.1
+   * - top-strip-1
+     - ``stq_top``
+     - 7a241f8, from the floorplan on a copy of clean-5's build (``runs/top-strip-1.rst``)
+     - global route (405 s); detailed route started
+     - +2.1 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - not routed
+     - 194.5 x 389.1

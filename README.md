@@ -34,11 +34,18 @@ always high. The change is inside the top, and the slice's RTL is unchanged. Cle
 clean-5 (`runs/clean-5.rst`, `make signoff` from an empty build folder at af3031e) is
 the first layout of it. Its slice gave **SIGNOFF PASS at `stq_slice`** (27 checks
 passed; setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.295%). Its top did not get
-through its global route in the session: between two hold rounds the incremental
-global route routed clock nets again without their non-default rule (GRT-0273), and
-setup and hold fell to -63.3 and -56.8 ps. **The top of main is not laid out or signed
-off**, so main as a whole is not signed off, and the completion engine's repair is in
-no signed-off layout. The top's global route is the next work.
+through its global route. The tree stage had balanced the clock nets that cross the
+slice column on their straight line, while the router takes them through a channel,
+so the global route began with hold at -68.2 ps at FF; since e90ec54 those nets run
+between mouth buffers and the tree's cells are held through the global route, and the
+route began at -39.8 ps. Its incremental route after the first hold round still did
+not end, because the east strip (11.0 um wide) has no room for the repair's wires
+(`runs/clean-5.rst`). **The top of main is not laid out or signed off**, so main as a
+whole is not signed off, and the completion engine's repair is in no signed-off
+layout. Since 7a241f8 the east strip is 17.2 um wide (outline 194.45 x 389.07 um);
+in trial top-strip-1 (`runs/top-strip-1.rst`) the top's global route then took 405 s,
+with no overflow, setup +2.1 ps at SS and hold +8.0 ps at FF, and its detailed route
+was under way when this state was landed.
 
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
@@ -157,17 +164,23 @@ repairs (Status).
   than the extraction finds (clean-5's slice: a scan net of 11.7 fF against 7.2 fF),
   so hold repaired there reads about 9 ps better than after the route. Clean-5's slice
   route therefore read +0.2 ps at FF on scan shift paths, under the floor of 6 ps, and
-  the routed repair ran with a whole-level route (`runs/clean-5.rst`). The global
-  route's tightened port budgets (fc3ccd8) mended the input-port paths (+10.1 ps after
-  the route, against -0.0 ps in trial r1), but the comment above them in
-  `flow/global_route.tcl` says that the paths between registers kept their slack,
-  which clean-5 shows to be wrong; it stays as it is until clean-5 has ended, because
-  the flow's stages rerun when their scripts' content changes.
-- The top's global route can route clock nets again between its hold rounds and drop
-  their non-default rule for congestion (GRT-0273): in clean-5 that took the top from
-  setup -1.0 ps and hold -5.0 ps to -63.3 and -56.8 ps in one round
-  (`runs/clean-5.rst`). The flow does not yet keep the tree's cells and routes fixed
-  through the rounds, and the top of main has no routed layout.
+  the routed repair ran with a whole-level route (`runs/clean-5.rst`). Study
+  rc-estimate-1 (`runs/rc-estimate-1.rst`) found the estimate 23% high in sum, mostly
+  on nets under 5 um, and per-layer values fitted to the extraction that remove the
+  median error but leave the worst hold endpoints 7 to 9 ps optimistic: the worst is a
+  61 um M6 net with almost no neighbours. The global route's hold margin does not yet
+  cover that error. The comment above the port budgets in `flow/global_route.tcl` says
+  that the paths between registers kept their slack, which clean-5 shows to be wrong;
+  it stays as it is until the slice's global route runs again, because the stage's
+  database differs in its bytes from run to run (the log does not), so any change to
+  the script reruns the slice's route and both routed repairs.
+- The top's global route did not end on clean-5's build, before or after e90ec54
+  (`runs/clean-5.rst`). Its incremental route after the first hold round found no
+  room in the east strip, 11.0 um wide, and ran for hours. With the east strip of
+  7a241f8 it took 405 s in trial top-strip-1, which reused clean-5's slice stages; no
+  run from an empty build folder has reached it. Holding the tree's cells does not
+  keep the router from routing clock nets again for congestion: GRT-0273 was seen on
+  clock nets whose cells were held. The top of main has no routed layout.
 - The bench run `completion_runs` checks one lane pattern (runs of four on lanes 0 and
   1), one seed and no `m_axi` stalls.
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
