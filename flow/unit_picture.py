@@ -13,6 +13,7 @@ parser.add_argument("--level", required=True, choices=["stq_top", "stq_slice"])
 parser.add_argument("--tables", required=True, help="table prefix written by flow/unit_dump.py")
 parser.add_argument("--out", required=True)
 parser.add_argument("--run", default="", help="run named in the title")
+parser.add_argument("--stage", default="final", help="stage whose database is drawn")
 parser.add_argument("--die-pixels", type=int, default=760, help="pixels along the die's longer side")
 parser.add_argument("--other-limit", type=float, default=0.10, help="largest share of logic cells left in other")
 parser.add_argument("--max-kb", type=int, default=200)
@@ -309,7 +310,7 @@ entries += [(OTHER_LEGEND, unit_shapes[OTHER]), (PHYSICAL_LEGEND, unit_shapes[PH
 if slices:
     entries.append(("slice instance", slice_shapes))
 entries += [(f"M{index}: {name}", None) for index, name in enumerate(keys, start=1)]
-entries.append((f"drawn by flow/unit_picture.py from the final database", None))
+entries.append((f"drawn by flow/unit_picture.py from the {arguments.stage} database", None))
 line = 1.7 * text_size
 if die.height() >= die.width():
     x, y = die.right + 3 * text_size, die.top - text_size

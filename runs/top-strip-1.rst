@@ -68,3 +68,10 @@ below it. The core_clk port registers lie 61.5 ps apart at SS after the global r
 over the routed repair's limit of 48 ps, which that stage retaps and delays.
 
 The top's detailed route started at 02:49 UTC on the trial's global route database.
+
+.. figure:: units-top-strip-1-gr.png
+
+   The trial's global route database, drawn by ``flow/unit_picture.py``
+   (``--stage "global route"``): standard cells by unit, SRAMs outlined. The egress
+   lanes keep to the slices' side of the wider east strip, which leaves its tracks to
+   the north-south routes.
