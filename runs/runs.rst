@@ -264,7 +264,7 @@ their hold figures are not repaired and say little. Area is the outline.
    * - top-strip-1
      - ``stq_top``
      - 7a241f8, from the floorplan on a copy of clean-5's build (``runs/top-strip-1.rst``)
-     - global route (405 s); detailed route started
+     - global route (405 s); detailed route stopped in its fifth pass (102 violations after the fourth)
      - +2.1 (global route)
      - 0
      - +8.0 (global route)

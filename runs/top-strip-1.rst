@@ -67,7 +67,12 @@ Utilization here counts the slices and SRAMs, so the strips themselves stay far
 below it. The core_clk port registers lie 61.5 ps apart at SS after the global route,
 over the routed repair's limit of 48 ps, which that stage retaps and delays.
 
-The top's detailed route started at 02:49 UTC on the trial's global route database.
+The top's detailed route started at 02:49 UTC on the trial's global route database,
+at 12 threads. Its first four passes left 5,926, 1,451, 1,090 and 102 violations and
+ended at 04:21 UTC (clean-2's route of the old floorplan: 7,864 after its first pass).
+The run was stopped at 04:31 UTC in the fifth pass (81 violations at 90% of it), at the session's landing time.
+The route stage writes its database only at its end, so it runs again from the global
+route's database; the routed figures, the repairs and sign-off are not reached.
 
 .. figure:: units-top-strip-1-gr.png
 

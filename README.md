@@ -45,7 +45,7 @@ whole is not signed off, and the completion engine's repair is in no signed-off
 layout. Since 7a241f8 the east strip is 17.2 um wide (outline 194.45 x 389.07 um);
 in trial top-strip-1 (`runs/top-strip-1.rst`) the top's global route then took 405 s,
 with no overflow, setup +2.1 ps at SS and hold +8.0 ps at FF, and its detailed route
-was under way when this state was landed.
+had 102 violations left after four passes when it was stopped at the session's end.
 
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
