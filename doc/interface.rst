@@ -724,9 +724,9 @@ An access to a core-domain register crosses to the core through a handshake. The
 node serves it once the readiness sequence of the section Resets has raised the top's
 core-ready flag, and a slice node once its own counter walk has ended. Before that, and
 during a core reset, the access completes at once with error = 1 and no effect. An
-access that is open in the handshake when the core reset arrives is abandoned and
-completes with error = 1. An unknown register address, and a write to a read-only
-register, give done = 1 and error = 1 without effect.
+access that is open in the handshake when the core reset arrives is served or
+abandoned, as the section Where requests meet gives. An unknown register address, and
+a write to a read-only register, give done = 1 and error = 1 without effect.
 
 Every counter register below holds 16 bits, saturates at 0xFFFF and is cleared by a
 write of any value. A clearing write wins over an event in the same cycle, and that
@@ -893,7 +893,7 @@ of the section Bursts and responses, so it stays low until an AW has been taken.
      - kept
      - 0
    * - an open ring access
-     - completes with error = 1
+     - served, or abandoned with error = 1, as the section Where requests meet gives
      - no reply, its write applied entirely or not at all
 
 Where requests meet
@@ -991,9 +991,10 @@ Where requests meet
        the windows it is refused, and after the second it is served. The node of hop
        ``h`` samples a HEADER ``h`` cycles after the top samples it at ``ring_in``.
    * - ring write open when a core reset arrives
-     - Completes with error = 1. If the core is ready again within about 3
-       ``ring_clk`` cycles, the abandoned write can still be performed. A core reset
-       always keeps the core not ready for longer, through the 128-cycle walk.
+     - Served, or abandoned with error = 1, as the row above gives for when its node
+       sampled the HEADER. If the core is ready again within about 3 ``ring_clk``
+       cycles, the abandoned write can still be performed. A core reset always keeps
+       the core not ready for longer, through the 128-cycle walk.
    * - a second access sent while a node holds one
      - Words that reach the node holding the first access are dropped. The second
        access is then lost, or performed by a node ahead of it with its answer lost.

@@ -365,12 +365,12 @@ in every slice, no core port accepts a transfer and every valid output is low. T
 descriptor pools are SRAMs and keep their contents, and ``flag_base`` returns to 0, so
 you must write it again before completions are expected. The ring keeps running. A ring
 access to a core-domain register made during the reset or the walk completes at once
-with the error bit set and has no effect, and an access already open in the handshake
-when the reset arrives is abandoned and completes with the error bit set. The top keeps
-its core-ready flag low until every slice has raised ``db_ready``, and each slice
-serves ring accesses only after its own walk. The section Where requests meet of the
-Mollendo-STQ interface gives the few ``ring_clk`` cycles around the reset and around
-the end of the walk in which the outcome is free.
+with the error bit set and has no effect. The top keeps its core-ready flag low until
+every slice has raised ``db_ready``, and each slice serves ring accesses only after its
+own walk. An access already open in the handshake when the reset arrives is served or
+abandoned, and the outcome is free in a few ``ring_clk`` cycles around the reset and
+around the end of the walk, as the section Where requests meet of the Mollendo-STQ
+interface gives.
 
 A ring reset alone sets every ring node to send BUSY and clears the ring-domain staging
 registers. The core keeps running and every register that the core uses keeps its
