@@ -263,11 +263,21 @@ their hold figures are not repaired and say little. Area is the outline.
      - 188.0 x 389.1
    * - top-strip-1
      - ``stq_top``
-     - 7a241f8, from the floorplan on a copy of clean-5's build (``runs/top-strip-1.rst``)
-     - global route (405 s); detailed route stopped in its fifth pass (102 violations after the fourth)
-     - +2.1 (global route)
+     - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5 (``runs/top-strip-1.rst``)
+     - routed repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s)
+     - -7.4 (routed repair)
+     - -7.4
+     - +4.5 (routed repair)
      - 0
-     - +8.0 (global route)
-     - 0
-     - not routed
+     - 0 (router)
      - 194.5 x 389.1
+   * - top-strip-1
+     - ``stq_slice``
+     - clean-5's slice database, supply sources of 78dafec (``runs/top-strip-1.rst``)
+     - whole sign-off run signoff-slice-11: SIGNOFF PASS, 28 passed
+     - +6.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8

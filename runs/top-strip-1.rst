@@ -67,12 +67,58 @@ Utilization here counts the slices and SRAMs, so the strips themselves stay far
 below it. The core_clk port registers lie 61.5 ps apart at SS after the global route,
 over the routed repair's limit of 48 ps, which that stage retaps and delays.
 
-The top's detailed route started at 02:49 UTC on the trial's global route database,
-at 12 threads. Its first four passes left 5,926, 1,451, 1,090 and 102 violations and
-ended at 04:21 UTC (clean-2's route of the old floorplan: 7,864 after its first pass).
-The run was stopped at 04:31 UTC in the fifth pass (81 violations at 90% of it), at the session's landing time.
-The route stage writes its database only at its end, so it runs again from the global
-route's database; the routed figures, the repairs and sign-off are not reached.
+The top's detailed route first started at 02:49 UTC on the trial's global route
+database, at 12 threads, and was stopped at 04:31 UTC in its fifth pass, at the
+session's landing time. The route stage writes its database only at its end, so it ran
+again from the same global route database at 05:19 UTC, with the scratch clone brought
+to 86e9eb5 (records only since 7a241f8, so every stage input the same). It took the
+same course (5,926, 1,451, 1,090 and 102 violations after the first four passes) and
+ended with none after its eighth (8,226 s). The routed repair (7,725 s) and the local
+repair followed in the same ``make top-final``.
+
+.. list-table:: Top stages after the global route (top-strip-1)
+   :header-rows: 1
+
+   * - Figure
+     - detailed route
+     - routed repair
+   * - setup SS, hold FF, hold SS (ps)
+     - -20.9, -2.2, +5.4
+     - -7.4, +4.5, +14.5
+   * - core_clk skew, port skew at SS (ps)
+     - 117.8, 59.1
+     - 89.2, 44.3
+   * - ring_clk skew, port skew at SS (ps)
+     - 86.7, 37.3
+     - 87.1, 37.3
+   * - cells, utilization
+     - 26,500, 80.1%
+     - 26,876, 80.1%
+   * - router violations after each pass
+     - 5,926, 1,451, 1,090, 102, 64, 19, 19, 0
+     - 4,119, 2,864, 2,808, 216, 103, 45, 48, 0, 0
+
+Hold at FF fell from +8.0 ps at the global route to -2.2 ps on the routed parasitics,
+on the host slave's burst register (``u_host_slave.burst_id[0]_reg``), the same size
+of loss as study rc-estimate-1 gives for light nets. The worst setup path at both
+routed stages ends on the enable of the write response's clock gate
+(``u_write_response.u_b_gate.u_icg``).
+
+The routed repair moved no register to an earlier tap, took 10 balance buffers out of
+late leaves and delayed 72 early core_clk port registers, which brought the port skew
+from 59.1 to 44.3 ps, under the limit of 48. Its setup repair resized one cell
+(-20.9 to +4.2 ps before its route), its hold repair put in 283 buffers and 24 more at
+endpoints that it left short, and it routed the whole level again (703 nets changed).
+Setup then read -7.4 ps on the same clock gate's enable, so the local repair ran: it
+delayed 31 more port registers, took one balance buffer out, resized one cell for
+setup (+15.6 ps before its route, worst on ``flag_base_high_plus_one[63]_reg``), put in
+22 hold buffers, lifted 632 nets over 100 um to M4 and above, and began to route the
+whole level again at 09:47 UTC.
+
+.. figure:: units-top-strip-1-eco.png
+
+   The routed repair's database, drawn by ``flow/unit_picture.py`` (``--stage "routed
+   repair"``): standard cells by unit, SRAMs outlined.
 
 .. figure:: units-top-strip-1-gr.png
 
@@ -80,3 +126,18 @@ route's database; the routed figures, the repairs and sign-off are not reached.
    (``--stage "global route"``): standard cells by unit, SRAMs outlined. The egress
    lanes keep to the slices' side of the wider east strip, which leaves its tracks to
    the north-south routes.
+
+Slice sign-off with the new floorplan's supply sources
+------------------------------------------------------
+
+The wider east strip moves the slice column 0.648 um east, so the top's M7 straps
+cross the slice's M6 supply pins 0.270 um further west in the slice's frame.
+``make sources`` regenerated the slice's supply sources from the trial's top grid
+(78dafec), and the slice's sign-off ran again in the scratch clone on clean-5's slice
+database (the same GDS byte for byte), with the lock beside it:
+``signoff run signoff/stq_slice.toml --record -j 3``, 22 minutes.
+
+Run signoff-slice-11: **SIGNOFF PASS at stq_slice**, 28 checks passed (lock among
+them), setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.299% (2.09 mV), power
+17.95 mW at the workload, 18,996 timed endpoints. Its figures are in
+``runs/signoff.csv``. The top's sign-off run has not been made.
