@@ -113,7 +113,11 @@ Setup then read -7.4 ps on the same clock gate's enable, so the local repair ran
 delayed 31 more port registers, took one balance buffer out, resized one cell for
 setup (+15.6 ps before its route, worst on ``flag_base_high_plus_one[63]_reg``), put in
 22 hold buffers, lifted 632 nets over 100 um to M4 and above, and began to route the
-whole level again at 09:47 UTC.
+whole level again at 09:47 UTC. That route's first pass left 4,143 violations (the
+routed repair's route: 4,119), and it was in its second pass at 10:35 UTC, when the
+session landed; the stop ends it. The local repair runs again from the routed
+repair's database, which is saved, and the final stage, GDS and the top's sign-off
+follow it.
 
 .. figure:: units-top-strip-1-eco.png
 
