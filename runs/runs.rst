@@ -263,11 +263,11 @@ their hold figures are not repaired and say little. Area is the outline.
      - 188.0 x 389.1
    * - top-strip-1
      - ``stq_top``
-     - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5 (``runs/top-strip-1.rst``)
-     - routed repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s)
-     - -7.4 (routed repair)
-     - -7.4
-     - +4.5 (routed repair)
+     - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5; local repair again from the routed repair at 2344807 (``runs/top-strip-1.rst``)
+     - final and GDS after the local repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s). Sign-off of the routed repair's database (signoff-top-eco-1): SIGNOFF FAIL, slack (-7.4) and record failed, 28 passed
+     - -18.4 (local repair; routed repair -7.4)
+     - -18.4
+     - +5.7 (local repair; routed repair +4.5)
      - 0
      - 0 (router)
      - 194.5 x 389.1

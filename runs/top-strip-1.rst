@@ -82,21 +82,31 @@ repair followed in the same ``make top-final``.
    * - Figure
      - detailed route
      - routed repair
+     - local repair
    * - setup SS, hold FF, hold SS (ps)
      - -20.9, -2.2, +5.4
      - -7.4, +4.5, +14.5
+     - -18.4, +5.7, +13.5
    * - core_clk skew, port skew at SS (ps)
      - 117.8, 59.1
      - 89.2, 44.3
+     - 87.6, 41.9
    * - ring_clk skew, port skew at SS (ps)
      - 86.7, 37.3
      - 87.1, 37.3
+     - 88.5, 37.2
    * - cells, utilization
      - 26,500, 80.1%
      - 26,876, 80.1%
+     - 26,928, 80.1%
    * - router violations after each pass
      - 5,926, 1,451, 1,090, 102, 64, 19, 19, 0
      - 4,119, 2,864, 2,808, 216, 103, 45, 48, 0, 0
+     - 4,366, 1,997, 1,925, 97, 59, 52, 52, 0
+   * - run time (s)
+     - 8,226
+     - 7,725
+     - 14,195
 
 Hold at FF fell from +8.0 ps at the global route to -2.2 ps on the routed parasitics,
 on the host slave's burst register (``u_host_slave.burst_id[0]_reg``), the same size
@@ -109,15 +119,55 @@ late leaves and delayed 72 early core_clk port registers, which brought the port
 from 59.1 to 44.3 ps, under the limit of 48. Its setup repair resized one cell
 (-20.9 to +4.2 ps before its route), its hold repair put in 283 buffers and 24 more at
 endpoints that it left short, and it routed the whole level again (703 nets changed).
-Setup then read -7.4 ps on the same clock gate's enable, so the local repair ran: it
-delayed 31 more port registers, took one balance buffer out, resized one cell for
-setup (+15.6 ps before its route, worst on ``flag_base_high_plus_one[63]_reg``), put in
-22 hold buffers, lifted 632 nets over 100 um to M4 and above, and began to route the
-whole level again at 09:47 UTC. That route's first pass left 4,143 violations (the
-routed repair's route: 4,119), and it was in its second pass at 10:35 UTC, when the
-session landed; the stop ends it. The local repair runs again from the routed
-repair's database, which is saved, and the final stage, GDS and the top's sign-off
-follow it.
+Setup then read -7.4 ps on the same clock gate's enable, so the local repair ran. A
+first run of it, started at 09:47 UTC, was stopped in its route at the session's
+landing; it ran again from the routed repair's saved database at 10:56 UTC in
+``make top-final`` (scratch clone at 2344807, whose stage inputs are those of
+7a241f8) and took the same course. It delayed 31 more port registers, took one
+balance buffer out, resized one cell for setup (the enable path's ``_22554_``, AND5x1
+to AND5x2: +15.6 ps before its route), put in 22 hold buffers, lifted 632 nets over
+100 um to M4 and above, and routed the whole level again (82 nets changed). The route
+ended with no violation after eight passes in 3 h 53 min; its fifth pass spent 79
+minutes on one thread. On the routed parasitics setup read **-18.4 ps** at SS on the
+same endpoint, worse than before the local repair, with hold at +5.7 ps at FF. The
+final stage and GDS followed in the same ``make top-final``, which ended at 14:58 UTC.
+
+The enable path after the local repair, from the final stage's setup report at SS:
+the launching register ``u_write_response.check_pointer[2]_reg`` is clocked at
+572.6 ps, behind eight balance buffers on its leaf, while the clock gate's clock
+arrives at 349.2 ps. Its output goes through ``place2507`` (BUFx3, fanout 31) and
+``place2506`` (BUFx5, fanout 60), whose wire reaches ``_22264_/A`` with a slew of
+249.9 ps and 78.3 ps of wire delay. The larger AND5 loads its driver more (the
+AOI21x1 before it: 33.0 ps against 13.3 ps); the estimate before the route gave
++15.6 ps, the routed parasitics -18.4 ps. Both routed repairs may buffer
+(``sizeup,swap,buffer`` in the local repair), and each chose a resize. What the path
+lacks is a driver near the far sink, which takes it off the fanout-60 net, or the
+launching register on a leaf with fewer balance buffers.
+
+Study icg-leaf-1 (``runs/icg-leaf-1.tcl``, run with the top's settings on the local
+repair's final database and parasitics) read the margins around that path:
+
+- The launching leaf (``clkbuf_leaf_43_core_clk_regs``) drives 8 registers, behind
+  eight BUFx2 balance buffers of about 20 ps each at SS. Setup into them is at least
+  +112.4 ps at SS and hold into them at least +11.2 ps at FF. From them, setup is at
+  least +337.7 ps at SS except on the clock gate's enable (-18.4 ps), and hold at
+  least +10.6 ps at FF (``check_pointer[3]_reg`` to ``write_pointer[1]_reg/SI``, a
+  scan path), then +20.2 ps and more.
+- ``place2506`` sits at (19, 224) um; of its 60 loads, 13 lie at y = 226 to 229 um
+  and 47 at y = 239 to 251 um, among them ``_22264_``. The net carries 16.0 fF of wire
+  and 29 to 39 fF of pins.
+
+So taking one balance buffer out of that leaf would give the enable about 20 ps at SS
+and take a BUFx2's delay at FF off the hold of the paths from the leaf, which could
+put the 10.6 ps scan path below zero for the hold repair to mend; and a buffer of its
+own for the 47 northern loads would take the far wire off the enable path. Neither has
+been run.
+
+.. figure:: units-top-strip-1-final.png
+
+   The final database after the local repair, drawn by ``make -f flow/pictures.mk
+   build/pictures/stq_top.png PICTURE_RUN=top-strip-1``: standard cells by unit, SRAMs
+   outlined; 197 of 13,725 logic cells (1.4%) are other.
 
 .. figure:: units-top-strip-1-eco.png
 
@@ -145,3 +195,31 @@ Run signoff-slice-11: **SIGNOFF PASS at stq_slice**, 28 checks passed (lock amon
 them), setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.299% (2.09 mV), power
 17.95 mW at the workload, 18,996 timed endpoints. Its figures are in
 ``runs/signoff.csv``. The top's sign-off run has not been made.
+
+Sign-off of the routed repair's database
+----------------------------------------
+
+While the local repair routed, a second scratch folder took a copy of the trial's
+build, put the routed repair's database in the local repair's place, and ran the
+final stage and GDS from it (``make top-final``, 7 minutes), then the top's sign-off
+without ``--record`` (``signoff run signoff/stq_top.toml -j 3``, 38 minutes), beside
+the slice's sign-off run signoff-slice-11. This run, named signoff-top-eco-1 here,
+judges the layout as it stands before the local repair.
+
+Run signoff-top-eco-1: **SIGNOFF FAIL at stq_top**, 28 checks passed; two failed:
+
+- slack: setup at SS -7.4 ps, on the one endpoint of the write response's clock gate
+  (``u_write_response.check_pointer[2]_reg/QN`` to ``u_write_response.u_b_gate.u_icg/ENA``).
+  The launching register sits behind eight balance buffers of its leaf (clock at
+  572.5 ps), the gate's clock arrives at 349.3 ps, and the path crosses two buffers of
+  fanout 31 and 60 and a long wire to the first gate of the enable's logic (144 ps);
+- record: the run was not recorded, so five figures of the new floorplan (die and core
+  area, synthesized cells, timed endpoints, wire length) differ from clean-2's in
+  ``runs/signoff.csv``, as expected.
+
+Every other check passed, among them drc (0 violations in the 156 of the die's 780
+windows that the deck ran on), lvs, routing, grid, ir (1.61%, 11.24 mV), levels,
+goals, equiv, gatesim, bench and mutants.
+Hold +4.5 ps at FF and +13.3 ps at SS, setup +250.5 ps at FF; power 98.44 mW at the
+workload, 81.70 mW of it in the slices and SRAMs; 26,876 cells, utilization 80.1%,
+wire length 320,335 um.

@@ -35,22 +35,27 @@ clean-5 (`runs/clean-5.rst`, `make signoff` from an empty build folder at af3031
 the first layout of it. Its slice gave **SIGNOFF PASS at `stq_slice`** (27 checks
 passed; setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.295%). Its top did not get
 through its global route. The tree stage had balanced the clock nets that cross the
-slice column on their straight line, while the router takes them through a channel,
-so the global route began with hold at -68.2 ps at FF; since e90ec54 those nets run
+slice column on their straight line, while the router takes them through a channel, so
+the global route began with hold at -68.2 ps at FF; since e90ec54 those nets run
 between mouth buffers and the tree's cells are held through the global route, and the
 route began at -39.8 ps. Its incremental route after the first hold round still did
 not end, because the east strip (11.0 um wide) has no room for the repair's wires
-(`runs/clean-5.rst`). **The top of main is not laid out or signed off**, so main as a
-whole is not signed off, and the completion engine's repair is in no signed-off
-layout. Since 7a241f8 the east strip is 17.2 um wide (outline 194.45 x 389.07 um);
-in trial top-strip-1 (`runs/top-strip-1.rst`, on clean-5's slice) the top's global
-route then took 405 s, with no overflow, setup +2.1 ps at SS and hold +8.0 ps at FF.
-Its detailed route ended with no violation (8,226 s; setup -20.9 ps, hold -2.2 ps at
-FF), and its routed repair with setup -7.4 ps at SS, hold +4.5 ps at FF and core_clk
-port skew 44.3 ps; its local repair was stopped in its route at the session's end,
-and the top of the trial has no sign-off run. With the slice's supply sources regenerated for the new
-floorplan, the slice's sign-off ran again on clean-5's slice (signoff-slice-11):
-**SIGNOFF PASS at `stq_slice`**, 28 checks passed, IR drop 0.299%.
+(`runs/clean-5.rst`). **The top of main is not signed off**, so main as a whole is not
+signed off, and the completion engine's repair is in no signed-off layout. Since
+7a241f8 the east strip is 17.2 um wide (outline 194.45 x 389.07 um); in trial
+top-strip-1 (`runs/top-strip-1.rst`, on clean-5's slice) the top's global route then
+took 405 s, with no overflow, setup +2.1 ps at SS and hold +8.0 ps at FF. Its detailed
+route ended with no violation (8,226 s; setup -20.9 ps, hold -2.2 ps at FF), and its
+routed repair with setup -7.4 ps at SS, hold +4.5 ps at FF and core_clk port skew 44.3
+ps. Its local repair then ended at setup **-18.4 ps** at SS, on the enable of the
+write response's clock gate, as before, with hold +5.7 ps at FF (14,195 s). The top's
+sign-off run on the routed repair's database (signoff-top-eco-1) failed only on slack
+(-7.4 ps) and on the record of figures, which that run did not write; drc, lvs,
+routing, ir (1.61%), levels and every other check passed. **Setup at the top is not
+met, so the top of main is not signed off** (see Known weaknesses). With the slice's
+supply sources regenerated for the new floorplan, the slice's sign-off ran again on
+clean-5's slice (signoff-slice-11): **SIGNOFF PASS at `stq_slice`**, 28 checks passed,
+IR drop 0.299%.
 
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
@@ -186,18 +191,25 @@ repairs (Status).
   run from an empty build folder has reached it. Holding the tree's cells does not
   keep the router from routing clock nets again for congestion: GRT-0273 was seen on
   clock nets whose cells were held. The top of main has no signed-off layout: trial
-  top-strip-1 routed it and ran its routed repair, and its local repair was stopped
-  in its route at the session's end. Its detailed route lost 10.2 ps of hold at FF against the global
+  top-strip-1 routed it and ran both routed repairs, and setup is not met. Its
+  detailed route lost 10.2 ps of hold at FF against the global
   route (+8.0 to -2.2 ps, on `u_host_slave.burst_id[0]_reg`), the same error as the
   slice's, so the routed repair put in 307 hold buffers and routed the whole top again.
 - The top's worst setup path after routing ends on the enable of the write response's
   clock gate (`u_write_response.u_b_gate.u_icg`), which is clocked about 220 ps before
   the registers and is fed through a buffer of fanout 60 with a 250 ps slew at its far
-  pin. Trial top-strip-1 read +2.1 ps at its global route and -20.9 ps after its
-  detailed route; the repairs resize a cell on it each time.
+  pin. Trial top-strip-1 read +2.1 ps at its global route, -20.9 ps after its
+  detailed route, -7.4 ps after its routed repair and -18.4 ps after its local
+  repair. Each repair resized one cell on it, and the local repair's resize (+15.6 ps
+  on the estimate) lost on the routed parasitics. The launching register
+  (`u_write_response.check_pointer[2]_reg`) sits behind eight balance buffers of its
+  leaf, and the far sink `_22264_` hangs on the fanout-60 net with 78 ps of wire delay;
+  neither is changed by the repairs as they stand (`runs/top-strip-1.rst`). No fix
+  aimed at the path itself has been tried yet.
 - `doc/pins.rst` gives the slice column's x from clean-2's top (27.972 to 174.852 um).
   The floorplan of 7a241f8 puts it at 28.62 to 175.50 um; the table is regenerated by
-  `make pin-table` from a final DEF, which the new floorplan has not yet given.
+  `make pin-table` from a final DEF, and the new floorplan's only final DEF is trial
+  top-strip-1's, which is not signed off.
 - The bench run `completion_runs` checks one lane pattern (runs of four on lanes 0 and
   1), one seed and no `m_axi` stalls.
 - Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
