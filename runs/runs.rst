@@ -264,7 +264,7 @@ their hold figures are not repaired and say little. Area is the outline.
    * - top-strip-1
      - ``stq_top``
      - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5; local repair again from the routed repair at 2344807 (``runs/top-strip-1.rst``)
-     - final and GDS after the local repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s). Sign-off of the routed repair's database (signoff-top-eco-1): SIGNOFF FAIL, slack (-7.4) and record failed, 28 passed
+     - final and GDS after the local repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s). Sign-off of the final database (signoff-top-11): SIGNOFF FAIL, slack (-18.4) and record failed, 28 passed; of the routed repair's database (signoff-top-eco-1): the same two failed, slack -7.4
      - -18.4 (local repair; routed repair -7.4)
      - -18.4
      - +5.7 (local repair; routed repair +4.5)

@@ -223,3 +223,27 @@ goals, equiv, gatesim, bench and mutants.
 Hold +4.5 ps at FF and +13.3 ps at SS, setup +250.5 ps at FF; power 98.44 mW at the
 workload, 81.70 mW of it in the slices and SRAMs; 26,876 cells, utilization 80.1%,
 wire length 320,335 um.
+
+Sign-off of the local repair's final database
+---------------------------------------------
+
+After the local repair's final stage and GDS, the top's sign-off ran in the scratch
+clone beside signoff-slice-11, without ``--record``, since a failing run's figures do
+not belong in ``runs/signoff.csv``: ``signoff run signoff/stq_top.toml -j 12``,
+23 minutes. Its check lines are in ``runs/signoff-top-11.txt``.
+
+Run signoff-top-11: **SIGNOFF FAIL at stq_top**, 28 checks passed; two failed:
+
+- slack: setup at SS -18.4 ps on the clock gate's enable, the one endpoint of 9,768
+  that misses (the path described above);
+- record: six figures differ from clean-2's in ``runs/signoff.csv``: die and core
+  area, synthesized cells, timed endpoints and wire length of the new floorplan and
+  RTL, and the setup slack.
+
+Every other check passed, among them drc (0 violations in the 156 of the die's 780
+windows that the deck ran on), lvs, routing, grid, ir (1.61%, 11.24 mV), levels,
+goals, equiv, gatesim, bench and mutants. Hold +5.7 ps at FF and +13.3 ps at SS,
+setup +250.2 ps at FF; power 98.48 mW at the workload, 81.70 mW of it in the slices
+and SRAMs; 26,928 cells, utilization 80.1%, wire length 320,641 um, 21,018 timed
+endpoints.
+

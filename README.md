@@ -49,13 +49,19 @@ route ended with no violation (8,226 s; setup -20.9 ps, hold -2.2 ps at FF), and
 routed repair with setup -7.4 ps at SS, hold +4.5 ps at FF and core_clk port skew 44.3
 ps. Its local repair then ended at setup **-18.4 ps** at SS, on the enable of the
 write response's clock gate, as before, with hold +5.7 ps at FF (14,195 s). The top's
-sign-off run on the routed repair's database (signoff-top-eco-1) failed only on slack
-(-7.4 ps) and on the record of figures, which that run did not write; drc, lvs,
-routing, ir (1.61%), levels and every other check passed. **Setup at the top is not
-met, so the top of main is not signed off** (see Known weaknesses). With the slice's
-supply sources regenerated for the new floorplan, the slice's sign-off ran again on
-clean-5's slice (signoff-slice-11): **SIGNOFF PASS at `stq_slice`**, 28 checks passed,
-IR drop 0.299%.
+sign-off run on the final database after the local repair (signoff-top-11,
+`runs/signoff-top-11.txt`) gave **SIGNOFF FAIL at `stq_top`**: 28 checks passed, and
+slack (-18.4 ps on that one endpoint) and the record of figures failed; the record
+fails because the run was not recorded, since a failing run's figures do not go into
+`runs/signoff.csv`, and the new floorplan's area, cells and wire length differ from
+clean-2's. drc, lvs, routing, ir (1.61%), levels, goals and every other check passed;
+a sign-off run on the routed repair's database (signoff-top-eco-1) failed the same two
+checks, with slack at -7.4 ps. **Setup at the top is not met, so the top of main is
+not signed off** (see Known weaknesses); `signoff/pending` lists the miss with its
+figure (a sign-off run of the slack check alone on the same database, with that row,
+reads it as open). With the slice's supply sources regenerated for the new floorplan,
+the slice's sign-off ran again on clean-5's slice (signoff-slice-11): **SIGNOFF PASS
+at `stq_slice`**, 28 checks passed, IR drop 0.299%.
 
 Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
 built both levels with `make signoff` in a fresh clone, from an empty build folder on a
