@@ -441,7 +441,11 @@ database keeps it unchanged when setup, hold and slew are met, and otherwise rep
 and routes the whole level again from the global route's guides, updated for the nets
 that it changed. A local repair stage then mends what that pass left (slew with a 5%
 margin, setup and hold) in the same way. Either stage stops if the router leaves a
-violation or a net without a wire.
+violation or a net without a wire. At the top, a last stage swaps LVT cells on the
+paths still under 10 ps of setup at SS to their SLVT twins, one at a time, and keeps a
+swap only if the path gains and hold stays at or above the lower of its value before
+and the floor. The twins share footprint and pins, so the stage moves nothing and
+needs no route.
 
 From 91ad8f9 to 27acb2e the two repair stages routed only the nets that they changed,
 with every other net held as fixed special wiring. The router does not judge corner

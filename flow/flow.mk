@@ -106,7 +106,9 @@ stq_top_ROUTE += ROUTE_PLAN=$(stq_top_PLAN) PLAN_CHANNEL_BLOCKED="M2 M3" PLAN_CH
 TOP_PAD_WIDTH := 16.0
 TOP_STRAP_WIDTH := 2.0
 stq_top_GRID := PAD_WIDTH=$(TOP_PAD_WIDTH) STRAP_WIDTH=$(TOP_STRAP_WIDTH)
-stq_top_LAST := touchup
+# The top's last stage before fill is the threshold-voltage swap on the routed database
+# (flow/swap.tcl); the slice met timing after its touchup stage
+stq_top_LAST := swap
 stq_top_BLOCK_GDS = $(BUILD)/stq_slice/final.gds
 stq_top_VIEW_SS = $(BUILD)/stq_slice/stq_slice_ss.lib
 stq_top_VIEW_FF = $(BUILD)/stq_slice/stq_slice_ff.lib
@@ -127,7 +129,7 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT=$(KIT) \
 define openroad_stage
 $$($(1)_DIR)/$(2).stamp: FORCE | $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl flow/libs.tcl flow/report.tcl flow/repair.tcl flow/cuts.tcl flow/balance.tcl \
-	  $$(if $$(filter cts global_route eco touchup,$(2)),$$($(1)_PLAN)) \
+	  $$(if $$(filter cts global_route eco touchup swap,$(2)),$$($(1)_PLAN)) \
 	  $$($(1)_SDC_FILES) -- $$($(1)_SETTINGS) $$(if $$(filter route eco touchup,$(2)),ROUTE_THREADS=$$(ROUTE_THREADS))
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@mkdir -p $$(@D)/reports $$(@D)/logs
@@ -211,6 +213,7 @@ $$(eval $$(call openroad_stage,$(1),global_route,cts,global route and repair))
 $$(eval $$(call openroad_stage,$(1),route,global_route,detailed route))
 $$(eval $$(call openroad_stage,$(1),eco,route,repair on the routed database))
 $$(eval $$(call openroad_stage,$(1),touchup,eco,local repair on the routed database))
+$$(eval $$(call openroad_stage,$(1),swap,touchup,threshold-voltage swap on the routed database))
 $$(eval $$(call openroad_stage,$(1),final,$$($(1)_LAST),fill and final views))
 
 $$($(1)_DIR)/gds.stamp: FORCE | $$($(1)_DIR)/final.odb $$($(1)_BLOCK_GDS)
@@ -254,7 +257,7 @@ $(BUILD)/stq_slice/reports/final_summary.txt: $(BUILD)/stq_slice/final.odb ;
 .DELETE_ON_ERROR:
 
 # targets
-LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route eco touchup
+LEVEL_STAGES := synth floorplan macros pins taps grid global-place scan place cts global-route route eco touchup swap
 .PHONY: FORCE slice-abstract slice-final top-final $(foreach stage,$(LEVEL_STAGES),slice-$(stage) top-$(stage))
 FORCE:
 $(foreach stage,$(LEVEL_STAGES),$(eval slice-$(stage): $(BUILD)/stq_slice/$(subst -,_,$(stage)).odb))
