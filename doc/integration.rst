@@ -18,7 +18,7 @@ Both clocks must run while their reset pin is low, because the reset synchronize
 and every flop behind them are synchronous.
 
 The block's Liberty views count the clock insertion from its clock pins, so the chip's
-tree must balance the pins against that figure. The port registers lie within 52 ps
+tree must balance the pins against that figure. The port registers lie within 42 ps
 of the mean register arrival at SS, which the port budgets count from.
 
 .. list-table:: Clock insertion from the pins to the mean register (ps)
@@ -30,30 +30,30 @@ of the mean register arrival at SS, which the port budgets count from.
      - FF
      - Port-register skew, SS
    * - ``stq_top``, ``core_clk``
-     - 469.1
-     - 357.1
-     - 292.1
-     - 51.1 (at most 55.6)
+     - 496.2
+     - 374.9
+     - 304.8
+     - 41.9 (at most 55.6)
    * - ``stq_top``, ``ring_clk``
-     - 193.0
-     - 147.7
-     - 122.2
-     - 43.7 (at most 200)
+     - 191.6
+     - 147.0
+     - 122.0
+     - 37.2 (at most 200)
    * - ``stq_slice``, ``core_clk``
-     - 260.8
+     - 264.4
      -
      -
-     - 18.6 (at most 55.6)
+     - 19.0 (at most 55.6)
    * - ``stq_slice``, ``ring_clk``
-     - 52.0
+     - 52.4
      -
      -
      -
 
-The top's insertion figures come from the views of clean run clean-2 (its timing view
+The top's insertion figures come from the views of trial top-strip-1 (its timing view
 of each corner, written in a session of its own) and the skew from its sign-off run
-signoff-top-10; the slice's come from clean-2's slice abstract, which gives SS only,
-and its sign-off run (``runs/clean-2.rst``).
+signoff-top-12; the slice's come from clean-5's slice abstract, which gives SS only,
+and its sign-off run signoff-slice-11 (``runs/top-strip-1.rst``).
 
 Resets
 ------
@@ -244,10 +244,9 @@ view cut short and an abstract cut short, and fails unless each one is caught.
 
 Run views-1 (slice of route-3, top of patch-top-1) wrote all 22 views, each was read
 back without a warning, and the fault target caught all four bad inputs. Each level's
-SPEF matched its final stage's SPEF past the header. Clean run clean-2's ``make
-signoff`` wrote the views again from its final databases, and read the Liberty views
-(1,268 pins on the top's cell at each corner) and the abstracts back without an
-error.
+SPEF matched its final stage's SPEF past the header. ``make views`` on main's layout
+(clean-5's slice and trial top-strip-1's top) wrote every view again and read the
+Liberty views and the abstracts back without a warning.
 
 Pin order
 ~~~~~~~~~
@@ -266,8 +265,8 @@ holds no RTL of the design. It is zero-delay and not back-annotated: cells take 
 function from the kit's Liberty, the clock gates a latch model of the kit's ICG, and
 the SRAMs the project's models. It passes on one ``FIGURE latency_cycles`` line of at
 most 12 and ``BENCH PASS``. Run latency-netlist-1 (slice of route-3, top of
-patch-top-1) printed 11 cycles, and the same check in clean run clean-2's ``make
-signoff`` (both levels' final netlists, built with Verilator) printed 11 cycles. Its fault target ties the D pin of one descriptor
+patch-top-1) printed 11 cycles, and the same check on main's layout (run
+top-strip-1-checks) printed 11 cycles. Its fault target ties the D pin of one descriptor
 flop in a copy of the slice netlist, and the bench's failure was caught.
 
 Placement
@@ -299,12 +298,13 @@ IR per instance
 own grid at 1.25 times the peak workload power, against 21.0 mV per rail, and
 ``make ir-maps`` draws one picture per rail for the top and for each copy. The model
 and the hand-checked strap case are in ``runs/ir-trace-1.rst``. The figures below
-come from the check's run in clean run clean-2's ``make signoff`` (``runs/clean-2.rst``),
-and its maps, written by ``checks/ir_map.py``, are in ``runs/clean-2-ir/``. A slice
-copy's figure is the drop on the top's grid at that copy's feed points plus the drop
-on the slice's own grid.
+come from the check's run top-strip-1-checks on main's layout (clean-5's slice and
+trial top-strip-1's top, ``runs/top-strip-1.rst``), and its maps, written by
+``checks/ir_map.py``, are in ``runs/top-strip-1-ir/``. A slice copy's figure is the
+drop on the top's grid at that copy's feed points plus the drop on the slice's own
+grid.
 
-.. list-table:: Worst static drop at 1.25 times the peak power, clean-2 (mV)
+.. list-table:: Worst static drop at 1.25 times the peak power, top-strip-1 (mV)
    :header-rows: 1
 
    * - Region
@@ -312,28 +312,28 @@ on the slice's own grid.
      - VSS
      - Limit
    * - ``u_slice0``
-     - 9.61
-     - 10.45
+     - 7.66
+     - 10.67
      - 21.0
    * - ``u_slice1``
-     - 9.66
-     - 10.38
+     - 7.73
+     - 10.62
      - 21.0
    * - ``u_slice2``
-     - 9.79
-     - 10.24
+     - 7.88
+     - 10.51
      - 21.0
    * - ``u_slice3``
-     - 10.02
-     - 10.84
+     - 7.99
+     - 11.05
      - 21.0
    * - top's own grid
-     - 13.19
-     - 14.01
+     - 12.78
+     - 13.22
      - 21.0
 
-Sign-off's own IR check on the same layouts (runs signoff-slice-10 and
-signoff-top-10) reads 0.319% (2.23 mV) for the slice alone and 1.59% (11.16 mV) for
+Sign-off's own IR check on the same layouts (runs signoff-slice-11 and
+signoff-top-12) reads 0.299% (2.09 mV) for the slice alone and 1.61% (11.24 mV) for
 the top with the slices' power in their outlines.
 
 The top's worst point on both rails is at the completion engine's SRAM in the south of
@@ -345,32 +345,32 @@ Power per instance
 ``make check-power-instances`` simulates the bench's ``workload`` run on both final
 netlists together and reports each slice copy, the top's own cells and each SRAM at the
 typical corner. Run power-1 (slice of route-3, top of patch-top-1) is recorded in
-``runs/power-1.rst``. The figures below come from the same check in clean run
-clean-2's ``make signoff`` (``runs/clean-2.rst``): 4.000 doorbells and 4.000
-descriptors a cycle in the window, 99.0% of the slices' pins and 99.2% of the top's
-annotated from the simulation, the parts within 0.007% of the timer's total.
+``runs/power-1.rst``. The figures below come from the same check in run
+top-strip-1-checks on main's layout (``runs/top-strip-1.rst``): 4.000 doorbells and
+4.000 descriptors a cycle in the window, 99.0% of the slices' pins and 99.2% of the
+top's annotated from the simulation, the parts within 0.007% of the timer's total.
 
-.. list-table:: Power at the peak workload, clean-2 (mW)
+.. list-table:: Power at the peak workload, top-strip-1 (mW)
    :header-rows: 1
 
    * - Part
      - 1.0 times
      - 1.25 times
    * - ``u_slice0``
-     - 15.47
+     - 15.46
      - 19.33
    * - ``u_slice1``
      - 15.56
-     - 19.45
+     - 19.46
    * - ``u_slice2``
-     - 15.59
-     - 19.48
+     - 15.58
+     - 19.47
    * - ``u_slice3``
-     - 15.76
-     - 19.70
+     - 15.75
+     - 19.68
    * - top's own standard cells
-     - 17.37
-     - 21.71
+     - 16.83
+     - 21.03
    * - skid FIFO SRAMs, each (1.2 mW in the memories table)
      - 0.13
      - 0.16
@@ -384,8 +384,8 @@ annotated from the simulation, the parts within 0.007% of the timer's total.
      - 1.34 to 1.35
      - 1.68 to 1.69
    * - whole block
-     - 85.22
-     - 106.53
+     - 84.66
+     - 105.83
 
 Each SRAM carries at least its power from the memories table in the IR runs. Where the
 kit's model draws less at the peak (the pool SRAMs at 1.34 mW and the skid FIFO SRAMs,
@@ -395,11 +395,16 @@ instance.
 Open items
 ----------
 
-Both levels pass sign-off in clean run clean-2 and nothing is pending. What an
-integrator should still know:
+Both levels pass sign-off on main's layout (runs signoff-slice-11 and signoff-top-12).
+What an integrator should still know:
 
-- Hold at the top is +3.0 ps at FF, inside the top; the block's own margins at its
-  ports are larger (output hold +21.6 ps at FF).
+- The slice's utilization is 53.6% after routing, over the project's floorplan check
+  (53.5% for the specification's 53%), which ``signoff/pending`` lists.
+- Hold at the top is +5.7 ps at FF, inside the top, and +1.9 ps in flat timing with
+  the four slices' netlists; the block's own margins at its ports are larger (output
+  hold +29.5 ps at FF).
+- The top's worst setup path (+12.3 ps at SS, into the write response's clock gate)
+  rests on two SLVT cells.
 - SRAM timing and power come from the kit's typical-only models, so figures resting
   on them are estimates, and the IR runs top the SRAMs up to the memories table.
 - The slice's timing views come from its abstract, which gives the clock insertion at

@@ -263,11 +263,11 @@ their hold figures are not repaired and say little. Area is the outline.
      - 188.0 x 389.1
    * - top-strip-1
      - ``stq_top``
-     - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5; local repair again from the routed repair at 2344807 (``runs/top-strip-1.rst``)
-     - final and GDS after the local repair (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s). Sign-off of the final database (signoff-top-11): SIGNOFF FAIL, slack (-18.4) and record failed, 28 passed; of the routed repair's database (signoff-top-eco-1): the same two failed, slack -7.4
-     - -18.4 (local repair; routed repair -7.4)
-     - -18.4
-     - +5.7 (local repair; routed repair +4.5)
+     - 7a241f8, from the floorplan on a copy of clean-5's build; detailed route again from the global route at 86e9eb5; local repair again from the routed repair at 2344807; threshold-voltage swap stage added after the local repair (``runs/top-strip-1.rst``)
+     - final and GDS after the swap stage (the first detailed route was stopped in its fifth pass; the second ended clean in 8,226 s). Sign-off of the final database (signoff-top-12): SIGNOFF PASS, 29 passed. Before the swap stage: signoff-top-11 SIGNOFF FAIL, slack (-18.4) and record failed; routed repair's database (signoff-top-eco-1): the same two failed, slack -7.4
+     - +12.3 (swap; local repair -18.4, routed repair -7.4)
+     - 0
+     - +5.7 (swap and local repair; routed repair +4.5)
      - 0
      - 0 (router)
      - 194.5 x 389.1

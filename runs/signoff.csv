@@ -24,16 +24,16 @@ stq_top,bench_doorbells_per_cycle,4
 stq_top,bench_latency_cycles,11
 stq_top,bench_window_end_ns,3568.12
 stq_top,bench_window_start_ns,1289.63
-stq_top,cell_area_um2,3727.25
-stq_top,core_area_um2,70947.3
-stq_top,die_area_um2,72988
+stq_top,cell_area_um2,3662.19
+stq_top,core_area_um2,73589.6
+stq_top,die_area_um2,75656.2
 stq_top,excepted_endpoints,388
 stq_top,exceptions,8
-stq_top,hold_slack_ns,0.002998
+stq_top,hold_slack_ns,0.005651
 stq_top,max_delays_ns,1.111
 stq_top,period_ns,1.111
-stq_top,power_mw,99.069
-stq_top,setup_slack_ns,0.014496
-stq_top,synth_cells,14716
-stq_top,timed_endpoints,19986
-stq_top,wire_length_um,307874
+stq_top,power_mw,98.4822
+stq_top,setup_slack_ns,0.012332
+stq_top,synth_cells,15092
+stq_top,timed_endpoints,21018
+stq_top,wire_length_um,320641

@@ -167,7 +167,9 @@ been run.
 
    The final database after the local repair, drawn by ``make -f flow/pictures.mk
    build/pictures/stq_top.png PICTURE_RUN=top-strip-1``: standard cells by unit, SRAMs
-   outlined; 197 of 13,725 logic cells (1.4%) are other.
+   outlined; 197 of 13,725 logic cells (1.4%) are other. The swap stage moves no
+   cell, and the same command on the final database after it drew the same picture,
+   byte for byte.
 
 .. figure:: units-top-strip-1-eco.png
 
@@ -247,3 +249,137 @@ setup +250.2 ps at FF; power 98.48 mW at the workload, 81.70 mW of it in the sli
 and SRAMs; 26,928 cells, utilization 80.1%, wire length 320,641 um, 21,018 timed
 endpoints.
 
+
+Threshold-voltage swap and sign-off signoff-top-12
+--------------------------------------------------
+
+Each routed repair resized a cell on the clock gate's enable path and routed the whole
+level again, and the new wires took the gain back. An LVT cell and its SLVT twin have
+the same footprint and pins, so a swap between them leaves every cell in its place and
+every wire as routed, and the extracted parasitics stay valid. The new stage
+``flow/swap.tcl`` (``make top-swap``, d893270) runs on the local repair's database and
+parasitics. For each endpoint under 10 ps at SS, it tries the path's LVT cells one at a
+time, slowest first. It keeps a swap only if:
+
+- the endpoint's slack improves;
+- the level's worst setup does not fall;
+- the worst hold at SS and FF stays at or above the lower of its value before and the
+  floor of 6 ps;
+- no slew or capacitance limit is newly broken.
+
+The stage needs no placement and no route. It is now the top's last stage before the
+final stage, and the slice keeps its touchup stage as its last.
+
+The stage ran in the scratch clone on the local repair's database (43 s). It ran
+again with d893270's script, whose comments differ, and wrote the same database,
+DEF, netlist and GDS byte for byte:
+
+.. code-block:: text
+
+   swap: routed setup -18.4 ps, hold 5.7 ps, 0 slew violations
+   swap: _22554_ AND5x2_ASAP7_75t_L to AND5x2_ASAP7_75t_SL (74.1 ps stage): u_write_response.u_b_gate.u_icg/ENA setup -18.4 to -2.4 ps, worst hold 5.7 to 5.7 ps
+   swap: place2506 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL (68.1 ps stage): u_write_response.u_b_gate.u_icg/ENA setup -2.4 to 12.3 ps, worst hold 5.7 to 5.7 ps
+   swap: 2 cells swapped to SLVT
+
+The final stage extracted the filled database again and read the same figures:
+setup +12.3 ps at SS, hold +5.7 ps at FF, 26,928 cells with 2 of them SLVT, and 277
+router-checker markers, 23 of them between two nets (the router's own checker;
+sign-off's routing check judges the layout). The final stage and GDS took 3 minutes.
+
+The top's sign-off then ran in the scratch clone with ``signoff/pending`` empty:
+``signoff run signoff/stq_top.toml --record -j 12``, 697 s. Its check lines are in
+``runs/signoff-top-12.txt``, and its figures are in ``runs/signoff.csv``.
+
+Run signoff-top-12: **SIGNOFF PASS at stq_top**, 29 checks passed; frozen, antenna,
+rebuilt, faults and record were not applicable.
+
+.. list-table:: Top sign-off figures of signoff-top-12
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS
+     - +12.3 ps (``u_write_response.check_pointer[2]_reg/QN`` to ``u_write_response.u_b_gate.u_icg/ENA``)
+   * - setup slack, func TT and FF
+     - +168.1 ps and +250.2 ps
+   * - hold slack, func FF (worst of all corners and modes)
+     - +5.7 ps (``g_egress[1].u_lane.skid_data[119]_reg/QN`` to ``desc0_data[6]_reg/SI``)
+   * - hold slack, func SS
+     - +13.3 ps
+   * - core_clk insertion at SS, clock skew, port skew
+     - 522.0 ps, 88.5 ps, 41.9 ps (at most 55.6)
+   * - clock slew, TT
+     - 48.9 ps (at most 60)
+   * - die, core
+     - 194.454 x 389.07 um (75,656 um2); core 73,590 um2
+   * - cells, utilization
+     - 26,928 placed, 80.1% of the core outside the slices
+   * - wire length
+     - 320,641 um
+   * - power at the peak workload
+     - 98.48 mW
+   * - static IR drop
+     - 1.61% (11.24 mV, VSS), 1.51% (10.6 mV, VDD)
+   * - drc
+     - 0 violations in the 156 of the die's 780 windows that the deck ran on
+
+The top's hold at FF, +5.7 ps, lies under the flow's own floor of 6 ps for a routed
+level (``ROUTED_HOLD_FLOOR``) and under release 1.1's aim of +6 ps. The local repair
+left it there, and the swap does not repair hold.
+
+Project checks on main's layout
+-------------------------------
+
+Run top-strip-1-checks is ``make -k -j4 checks pictures`` in the scratch clone at
+d893270's stage inputs, on clean-5's slice and the top's final database after the
+swap stage, with signoff-slice-11's and signoff-top-12's parasitics. Every check
+passed except the slice's floorplan check:
+
+- floorplan figures: **FAIL at the slice**, utilization 53.6% of the core after
+  routing (53% wanted, 45% to 53.5% taken); outline 146.880 x 91.800 um (ratio
+  1.6000) and die 13,484 um2 pass. PASS at the top: 194.454 x 389.070 um, 75,656 um2,
+  channels 5.976, 6.024 and 6.024 um with no rows or cells, SRAMs in the west strip
+  facing east, 8 chains traced, no wire above M7;
+- reset X-state, SLVT share (slice 0 of 21,039 cells, top 2 of 26,928), scan shift
+  through every chain of both final netlists (slice 9 chains of at most 541 flops, top
+  8 of at most 578): PASS;
+- flat timing of the top with four copies of the slice (sign-off's parasitics of
+  both levels): PASS;
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner
+       - Setup WNS (ps)
+       - Hold WNS (ps)
+     * - func SS
+       - +10.4
+       - +13.5
+     * - scan SS
+       - +499.7
+       - +25.5
+     * - func FF
+       - +241.5
+       - +1.9
+     * - scan FF
+       - +742.4
+       - +7.9
+
+- IR per instance at 1.25 times the peak power, SRAMs topped up to the
+  specification's figures: PASS, worst 11.05 mV in a slice copy (``u_slice3``, VSS)
+  and 13.22 mV in the top's own grid (VSS), against 21.0 mV. The maps are in
+  ``runs/top-strip-1-ir/`` (``make ir-maps IR_RUN=top-strip-1-checks``);
+- the strap case of the IR model: 22.815 mV by hand, PASS;
+- latency on the final netlists (zero-delay, Verilator): PASS, 11 cycles;
+- power per instance (the bench's ``workload`` run on both final netlists, 4.000
+  doorbells and 4.000 descriptors a cycle in the window, 99.0% of the slices' pins
+  and 99.2% of the top's annotated, typical corner): PASS; slices 15.46, 15.56, 15.58
+  and 15.75 mW, the top's own cells 16.83 mW, the completion buffer SRAM 4.97 mW,
+  84.66 mW in all (105.83 mW at 1.25 times).
+
+The floorplan check's miss is listed in ``signoff/pending``. ``make views`` then wrote
+every view of both levels and read them back with no warning (the top's abstract
+194.454 by 389.070 um with 1,245 signal pins). ``make pin-table SLICE_RUN=clean-5
+TOP_RUN=top-strip-1`` wrote ``doc/pins.rst`` again, and the layout picture of the
+top's merged GDS is ``runs/layout-top-strip-1.png`` (``flow/picture.py``, 480 pixels
+wide).

@@ -9,133 +9,73 @@ engine. Transmit completions come back as events and leave as GPU flag writes on
 AXI4 write master. The block is built in ASAP7 at 900 MHz as a hardened slice
 (`stq_slice`, placed four times, 256 streams each) and a top (`stq_top`).
 
-![top by unit](runs/units-clean-2-top.png)
+![top by unit](runs/units-top-strip-1-final.png)
 
-The picture shows the routed top of clean run clean-2, drawn by `make pictures` from its
-final database: the standard cells coloured by unit, the four slices stacked north to
-south, the SRAMs outlined, and the channels between the slices left blank. The slice
-is drawn the same way in `runs/units-clean-2-slice.png`. Pictures of earlier runs
-are listed in `runs/runs.rst`.
+The picture shows main's routed top (trial top-strip-1), drawn by `make pictures` from
+its final database: the standard cells coloured by unit, the four slices stacked north
+to south, the SRAMs outlined, and the channels between the slices left blank. The
+slice is drawn the same way in `runs/units-clean-5-slice.png`, and the top's merged
+GDS in `runs/layout-top-strip-1.png`. Pictures of earlier runs are listed in
+`runs/runs.rst`.
 
 The specification is in `doc/specification.rst`, every port and register in
 `doc/interface.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Main's RTL differs from release 1.0's, and main is not signed off.** Release 1.0's
-completion engine gave a slice's record slot to that slice for one more cycle after it
-took a record, so with events one a cycle for one lane and then another, a cycle was
-lost at each change of lane: 0.80 flag writes a cycle and `cevt_ready` low in about a
-fifth of the cycles, against one flag write a cycle in the specification (bench run
-`completion_runs`, which fails on release 1.0's engine). Since 2795d47 each slice's
-record waits in a hold register of its own and the grant is taken over the records
-held in the next cycle, so the run gives 1.000 flag writes a cycle with `cevt_ready`
-always high. The change is inside the top, and the slice's RTL is unchanged. Clean run
-clean-5 (`runs/clean-5.rst`, `make signoff` from an empty build folder at af3031e) is
-the first layout of it. Its slice gave **SIGNOFF PASS at `stq_slice`** (27 checks
-passed; setup +6.1 ps at SS, hold +7.5 ps at FF, IR drop 0.295%). Its top did not get
-through its global route. The tree stage had balanced the clock nets that cross the
-slice column on their straight line, while the router takes them through a channel, so
-the global route began with hold at -68.2 ps at FF; since e90ec54 those nets run
-between mouth buffers and the tree's cells are held through the global route, and the
-route began at -39.8 ps. Its incremental route after the first hold round still did
-not end, because the east strip (11.0 um wide) has no room for the repair's wires
-(`runs/clean-5.rst`). **The top of main is not signed off**, so main as a whole is not
-signed off, and the completion engine's repair is in no signed-off layout. Since
-7a241f8 the east strip is 17.2 um wide (outline 194.45 x 389.07 um); in trial
-top-strip-1 (`runs/top-strip-1.rst`, on clean-5's slice) the top's global route then
-took 405 s, with no overflow, setup +2.1 ps at SS and hold +8.0 ps at FF. Its detailed
-route ended with no violation (8,226 s; setup -20.9 ps, hold -2.2 ps at FF), and its
-routed repair with setup -7.4 ps at SS, hold +4.5 ps at FF and core_clk port skew 44.3
-ps. Its local repair then ended at setup **-18.4 ps** at SS, on the enable of the
-write response's clock gate, as before, with hold +5.7 ps at FF (14,195 s). The top's
-sign-off run on the final database after the local repair (signoff-top-11,
-`runs/signoff-top-11.txt`) gave **SIGNOFF FAIL at `stq_top`**: 28 checks passed, and
-slack (-18.4 ps on that one endpoint) and the record of figures failed; the record
-fails because the run was not recorded, since a failing run's figures do not go into
-`runs/signoff.csv`, and the new floorplan's area, cells and wire length differ from
-clean-2's. drc, lvs, routing, ir (1.61%), levels, goals and every other check passed;
-a sign-off run on the routed repair's database (signoff-top-eco-1) failed the same two
-checks, with slack at -7.4 ps. **Setup at the top is not met, so the top of main is
-not signed off** (see Known weaknesses); `signoff/pending` lists the miss with its
-figure (a sign-off run of the slack check alone on the same database, with that row,
-reads it as open). With the slice's supply sources regenerated for the new floorplan,
-the slice's sign-off ran again on clean-5's slice (signoff-slice-11): **SIGNOFF PASS
-at `stq_slice`**, 28 checks passed, IR drop 0.299%.
+Main's completion engine holds each slice's record in a register of its own and grants
+the record slot over the records held, so one completion event a cycle gives one flag
+write a cycle in runs of four events for one lane and then another (bench run `completion_runs`). Release
+1.0's engine lost a cycle at each change of slice. The slice's RTL is release 1.0's.
 
-Release 1.0 (commit fd29228) is signed off. Clean run clean-2 (`runs/clean-2.rst`)
-built both levels with `make signoff` in a fresh clone, from an empty build folder on a
-new machine, and its sign-off runs gave **SIGNOFF PASS at `stq_slice`** (27 checks
-passed) and **SIGNOFF PASS at `stq_top`** (28 checks passed, the levels check among
-them), and every project check of `make checks` passed in the same run.
+Main's layout comes from the committed flow: the slice of clean run clean-5
+(`runs/clean-5.rst`) and, on that slice, the top of trial top-strip-1
+(`runs/top-strip-1.rst`), whose last stage swapped two cells of the write response's
+clock-gate enable path to SLVT. Sign-off gives **SIGNOFF PASS at `stq_slice`**
+(signoff-slice-11, 28 checks passed) and **SIGNOFF PASS at `stq_top`**
+(signoff-top-12, 29 checks passed, the levels check among them). The figures are in
+the targets table and in `runs/signoff.csv`.
 
-What the clean run is, plainly: `make signoff` was started at dcf0ea8 and brought
-forward to 7b3ba03, a17a90c and a7b954d as the top's closure went on. Each stage
-reruns when the content of its inputs changes (`flow/stamp.py`), so the stages that
-did not rerun have the same inputs at the last commit; the run is not one pass from an
-empty folder at a single commit. The sign-off runs and the project's checks ran at
-f5b9970.
+**Main is not signed off as a whole**, for two reasons:
 
-**The flow on main has changed since release 1.0 and is not signed off.** Work toward
-release 1.1 (a whole build in one pass within five hours, and hold of at least +6 ps at
-the top) changed the global route's layer adjustments, the placement padding, the
-order in which the routed repairs read the SDC, their hold repair, the top's hold
-margins, the routed repair's clock balance, and the order of `make signoff`. These
-changes were judged on trial runs (`runs/route-time-1.rst`, `runs/clean-3.rst`,
-`runs/clean-4.rst`).
+- The project's checks on those databases (`make checks`, run top-strip-1-checks)
+  fail the floorplan check on the slice's utilization: 53.6% of the core after
+  routing, against the specification's 53% (the check takes 45% to 53.5%). Every
+  other check passes. `signoff/pending` lists the miss.
+- The two levels were not built by one `make signoff` from an empty build folder.
+  The top's stages ran in a scratch clone whose stage inputs equal main's (each stage
+  reruns when the content of its inputs changes), over several sessions. A clean run
+  takes longer than one working session on this machine, so the five-hour target for
+  a whole build is missed.
 
-The first attempt at the one-pass clean run, clean-3 at 91d7ef5 (`runs/clean-3.rst`),
-did not reach the top: the held route of the slice's routed repair left 18,084 nets
-without wires, and the run was stopped.
-
-The second attempt, clean-4 at 0783e60 (`runs/clean-4.rst`), ran on a new machine on
-which the same stages took 1.7 to 2.3 times as long. The slice reached its final
-stage after 5 h 07 min; restarted from its saved stages at the same commit, its
-sign-off run gave **SIGNOFF FAIL at `stq_slice`**: routing and drc failed, with 669
-spacing violations between two nets, 665 of them beside a net that the routed
-repairs' held routes had routed. The router does not judge corner spacing and
-end-of-line rules against the held nets' fixed wiring, so those routes ended with none
-reported. **The routed repairs therefore route the whole level again, as release 1.0
-did** (59db1c1), and the held routes are gone; two ways of keeping them failed on
-clean-4's database. A whole-level route takes about 200 minutes of the slice on this
-machine, so a clean run now takes more than one working session: it is restarted
-from its saved stages at the same commit until it ends.
-
-A repair stage keeps the routed database as it is when setup, hold and slew are met,
-so the number of whole-level routes depends on the route meeting them. Clean-4's slice
-route missed only hold (+0.5 ps at FF against the floor of 6 ps), because legalizing
-the global route's hold buffers had taken its +8.0 ps to +2.0 ps. The global route
-now repeats its hold round while the level stays under the margin (7552167); from
-clean-4's tree database it ends at +8.0 ps at FF, but the route from it (trial r1)
-still read -0.0 ps at FF, on input-port paths, so the routed repair would still run
-(`runs/clean-4.rst`).
-
-**No clean run has reached sign-off on the current flow. The five-hour target is
-missed after two attempts, and the whole-level routes put it out of reach on this
-machine** (up to three detailed routes per level, about 200 minutes each for the
-slice).
+Release 1.0 (commit fd29228) stays the signed-off release. Clean run clean-2
+(`runs/clean-2.rst`) built both its levels with `make signoff`, and its sign-off runs
+and the project's checks all passed.
 
 ## Targets
 
-Figures from clean-2 (flow at a7b954d; sign-off runs signoff-slice-10 and
-signoff-top-10 and the project's checks at f5b9970), unless the row says otherwise.
+Figures of main's layout: the slice of clean-5 (sign-off run signoff-slice-11) and
+the top of top-strip-1 (sign-off run signoff-top-12), with the project's checks on
+both final databases (run top-strip-1-checks, `make checks`), unless the row says
+otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice +15.4 ps, top +14.5 ps (sign-off, func SS); flat timing of the top with four copies of the slice: +20.3 ps (func SS), +565.1 ps (scan SS) | clean-2 |
-| hold | at SS and FF | slice +7.4 ps, top +3.0 ps (sign-off, FF); flat timing: +3.0 ps (func FF), +3.9 ps (scan FF), +12.3 ps (func SS) | clean-2 |
-| doorbells per cycle | 4.0 | 4.000 (sign-off's bench run at both levels) | clean-2 |
-| descriptors per cycle | 4.0 | 4.000 (sign-off's bench run at both levels) | clean-2 |
-| doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation; 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay, not back-annotated (`make check-netlist-latency`) | clean-2 |
-| slice utilization | 53% | 53.4% (final database) | clean-2 |
-| slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 | clean-2 |
-| top outline | die at most 78,000 um2 | 187.60 x 389.07 um, 72,988 um2 | clean-2 |
-| plain channels between slices | at most 12 um, no rows or logic | 5.976, 6.024 and 6.024 um; no rows, no cells, each under a placement blockage (final database) | clean-2 |
-| SLVT share | at most 32% per level | slice 0 of 20,817 cells; top 2 of 28,746 (0.01%) | clean-2 |
-| static IR drop | at most 3% of 0.7 V (21.0 mV) per rail at 1.25 times the peak power | sign-off: slice 0.319% (2.23 mV), top 1.59% (11.16 mV) (clean-2); project's check per instance with the SRAMs topped up to the specification's figures, on clean-2's databases with M8 and M9 from the extraction rules: slice copies 8.98 to 10.15 mV, top's own grid 12.76 mV (VDD) and 13.13 mV (VSS) | clean-2, ir-trace-2 |
-| power at the peak workload | (for IR) | sign-off: slice 17.96 mW, whole top 99.07 mW (the slices and the top's SRAMs 81.75 mW of it); per instance (typical corner, `make check-power-instances`): slices 15.47 to 15.76 mW, top's own cells 17.37 mW, 85.22 mW in all, 106.53 mW at 1.25 times | clean-2 |
-| scan | chains of at most 600 flops, no chain across clocks | slice 9 chains, top 8 chains of at most 542 flops; shift through every chain passes on both final netlists | clean-2 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at `stq_slice` (27 passed) and at `stq_top` (28 passed); `signoff/pending` empty | clean-2 (signoff-slice-10, signoff-top-10) |
+| core clock | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV | slice +6.1 ps, top +12.3 ps (sign-off, func SS); flat timing of the top with four copies of the slice: +10.4 ps (func SS), +499.7 ps (scan SS) | signoff-slice-11, signoff-top-12, top-strip-1-checks |
+| hold | at SS and FF | slice +7.5 ps, top +5.7 ps (sign-off, FF); flat timing: +1.9 ps (func FF), +7.9 ps (scan FF), +13.5 ps (func SS) | signoff-slice-11, signoff-top-12, top-strip-1-checks |
+| doorbells per cycle | 4.0 | 4.000 (sign-off's bench run at both levels) | signoff-slice-11, signoff-top-12 |
+| descriptors per cycle | 4.0 | 4.000 (sign-off's bench run at both levels) | signoff-slice-11, signoff-top-12 |
+| completion events per cycle | 1.0, with `m_axi` always ready | 1.000 flag writes a cycle, `cevt_ready` always high over 192 events (bench run `completion_runs` on the RTL and in sign-off's gate simulation of the final netlist) | signoff-top-12 |
+| doorbell-to-descriptor latency | at most 12 core cycles, on the final netlist | 11 on the RTL and in sign-off's gate simulation; 11 on the top's final netlist with the slice's final netlist in all four places, zero-delay, not back-annotated (`make check-netlist-latency`) | signoff-top-12, top-strip-1-checks |
+| slice utilization | 53% | **53.6%** (final database), over the floorplan check's 53.5%: a miss | clean-5, top-strip-1-checks |
+| slice outline | width 1.6 times height, die at most 13,500 um2 | 146.88 x 91.80 um (1.600), 13,484 um2 | top-strip-1-checks |
+| top outline | die at most 78,000 um2 | 194.45 x 389.07 um, 75,656 um2 | top-strip-1-checks |
+| plain channels between slices | at most 12 um, no rows or logic | 5.976, 6.024 and 6.024 um; no rows, no cells, each under a placement blockage (final database) | top-strip-1-checks |
+| SLVT share | at most 32% per level | slice 0 of 21,039 cells; top 2 of 26,928 (0.01%) | top-strip-1-checks |
+| static IR drop | at most 3% of 0.7 V (21.0 mV) per rail at 1.25 times the peak power | sign-off: slice 0.299% (2.09 mV), top 1.61% (11.24 mV); project's check per instance with the SRAMs topped up to the specification's figures: slice copies 7.66 to 7.99 mV (VDD) and 10.51 to 11.05 mV (VSS), top's own grid 12.78 mV (VDD) and 13.22 mV (VSS) | signoff-slice-11, signoff-top-12, top-strip-1-checks |
+| power at the peak workload | (for IR) | sign-off: slice 17.95 mW, whole top 98.48 mW; per instance (typical corner, `make check-power-instances`): slices 15.46 to 15.75 mW, top's own cells 16.83 mW, 84.66 mW in all, 105.83 mW at 1.25 times | signoff-slice-11, signoff-top-12, top-strip-1-checks |
+| scan | chains of at most 600 flops, no chain across clocks | slice 9 chains of at most 541 flops, top 8 chains of at most 578; shift through every chain passes on both final netlists | top-strip-1-checks |
+| sign-off | SIGNOFF PASS at both levels, and the project's checks pass | SIGNOFF PASS at `stq_slice` (28 passed) and at `stq_top` (29 passed); the project's floorplan check fails on the slice's utilization, which `signoff/pending` lists | signoff-slice-11, signoff-top-12, top-strip-1-checks |
 
 ## Releases
 
@@ -165,6 +105,12 @@ repairs (Status).
 
 ## Known weaknesses
 
+- The slice's utilization is 53.6% after routing, over the floorplan check's 53.5%
+  for the specification's 53% (clean-5; clean-2's slice had 53.4%). Clean-5's routed
+  repair put in 75 cells for hold after its route had read +0.2 ps at FF on scan
+  shift paths, which took it from 53.5% to 53.6% (`runs/clean-5.rst`). The repair
+  needs a new slice run and then a new top run on it, each longer than a working
+  session on this machine.
 - The resizer's hold repair on a routed database counts an endpoint repaired when
   its own estimate of a net that it examined exceeds the extracted wire: on clean-4's
   slice both routed repairs reported +8.0 ps and ended at +5.7 ps at FF, under the
@@ -190,43 +136,33 @@ repairs (Status).
   it stays as it is until the slice's global route runs again, because the stage's
   database differs in its bytes from run to run (the log does not), so any change to
   the script reruns the slice's route and both routed repairs.
-- The top's global route did not end on clean-5's build, before or after e90ec54
-  (`runs/clean-5.rst`). Its incremental route after the first hold round found no
-  room in the east strip, 11.0 um wide, and ran for hours. With the east strip of
-  7a241f8 it took 405 s in trial top-strip-1, which reused clean-5's slice stages; no
-  run from an empty build folder has reached it. Holding the tree's cells does not
-  keep the router from routing clock nets again for congestion: GRT-0273 was seen on
-  clock nets whose cells were held. The top of main has no signed-off layout: trial
-  top-strip-1 routed it and ran both routed repairs, and setup is not met. Its
-  detailed route lost 10.2 ps of hold at FF against the global
-  route (+8.0 to -2.2 ps, on `u_host_slave.burst_id[0]_reg`), the same error as the
-  slice's, so the routed repair put in 307 hold buffers and routed the whole top again.
-- The top's worst setup path after routing ends on the enable of the write response's
-  clock gate (`u_write_response.u_b_gate.u_icg`), which is clocked about 220 ps before
-  the registers and is fed through a buffer of fanout 60 with a 250 ps slew at its far
-  pin. Trial top-strip-1 read +2.1 ps at its global route, -20.9 ps after its
-  detailed route, -7.4 ps after its routed repair and -18.4 ps after its local
-  repair. Each repair resized one cell on it, and the local repair's resize (+15.6 ps
-  on the estimate) lost on the routed parasitics. The launching register
-  (`u_write_response.check_pointer[2]_reg`) sits behind eight balance buffers of its
-  leaf, and the far sink `_22264_` hangs on the fanout-60 net with 78 ps of wire delay;
-  neither is changed by the repairs as they stand (`runs/top-strip-1.rst`). No fix
-  aimed at the path itself has been tried yet.
-- `doc/pins.rst` gives the slice column's x from clean-2's top (27.972 to 174.852 um).
-  The floorplan of 7a241f8 puts it at 28.62 to 175.50 um; the table is regenerated by
-  `make pin-table` from a final DEF, and the new floorplan's only final DEF is trial
-  top-strip-1's, which is not signed off.
+- The top's global route reached its end only on the east strip of 7a241f8 (17.2 um
+  wide), in trial top-strip-1, which reused clean-5's slice stages; no run from an
+  empty build folder has reached it. Holding the tree's cells does not keep the
+  router from routing clock nets again for congestion: GRT-0273 was seen on clock
+  nets whose cells were held. The top's detailed route lost 10.2 ps of hold at FF
+  against the global route (+8.0 to -2.2 ps, on `u_host_slave.burst_id[0]_reg`), the
+  same estimate error as the slice's, so the routed repair put in 307 hold buffers and
+  routed the whole top again (`runs/top-strip-1.rst`).
+- The top's worst setup path ends on the enable of the write response's clock gate
+  (`u_write_response.u_b_gate.u_icg`), which is clocked about 220 ps before the
+  registers and is fed through a buffer of fanout 60 with a 250 ps slew at its far
+  pin. The routed repairs' resizes on it were lost on the routed parasitics (-18.4 ps
+  after the local repair), and it meets setup (+12.3 ps) only through the swap stage's
+  two SLVT cells (`flow/swap.tcl`, `runs/top-strip-1.rst`). The far sink `_22264_`
+  still hangs on that net with 78 ps of wire delay.
 - The bench run `completion_runs` checks one lane pattern (runs of four on lanes 0 and
   1), one seed and no `m_axi` stalls.
-- Hold at the top is thin: +3.0 ps at FF in sign-off and in flat timing (func FF),
-  on a scan input inside the top (`u_host_slave.g_queue[1].entry_address[8]_reg` to
-  `decode_post_data[30]_reg/SI`). A rebuild may move it by a few picoseconds.
-- Release 1.0's clean run is a chain over four flow commits, as said under Status. No
-  single pass from an empty folder at one commit has run through: clean-3's slice alone
-  took 2 h 29 min to its routed repair (its detailed route 119 minutes beside a trial),
-  so the five-hour target for both levels and the checks is not shown
-  (`runs/clean-3.rst`). Clean-4, on a slower machine, took 3 h 36 min to the end of
-  the slice's detailed route alone (`runs/clean-4.rst`).
+- Hold at the top is thin: +5.7 ps at FF in sign-off, on a scan input inside the top
+  (`g_egress[1].u_lane.skid_data[119]_reg` to `desc0_data[6]_reg/SI`), under the
+  flow's floor of 6 ps for a routed level, and +1.9 ps in flat timing (func FF). A
+  rebuild may move it by a few picoseconds.
+- No single pass of `make signoff` from an empty folder at one commit has run through.
+  Release 1.0's clean run is a chain over four flow commits (`runs/clean-2.rst`), and
+  main's layout comes from clean-5's slice and a trial's top (Status). Clean-3's
+  slice alone took 2 h 29 min to its routed repair (`runs/clean-3.rst`), and
+  top-strip-1's top took 8,226 s for its detailed route and 14,195 s for its local
+  repair, so the five-hour target for both levels and the checks is missed.
 - Global route's estimated parasitics have no coupling. The 150 um wire bound at
   global route (7b3ba03) buffers long nets before routing; clean-2's detailed route
   still left 11 slew pins of one net up to 3.5 ps over the limit, which the routed
