@@ -281,3 +281,13 @@ their hold figures are not repaired and say little. Area is the outline.
      - 0
      - 0 (router)
      - 146.9 x 91.8
+   * - area-1
+     - ``stq_slice``
+     - 750a8e4 with ``runs/area-1/place.patch``, from the place stage on clean-5's scan database (``runs/area-1.rst``)
+     - final and GDS; sign-off run signoff-slice-area-1: SIGNOFF PASS, 28 passed (not recorded); utilization 53.40%
+     - +23.4 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 146.9 x 91.8

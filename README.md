@@ -25,8 +25,9 @@ The specification is in `doc/specification.rst`, every port and register in
 
 Main's completion engine holds each slice's record in a register of its own and grants
 the record slot over the records held, so one completion event a cycle gives one flag
-write a cycle in runs of four events for one lane and then another (bench run `completion_runs`). Release
-1.0's engine lost a cycle at each change of slice. The slice's RTL is release 1.0's.
+write a cycle in runs of four events for one lane and then another (bench run
+`completion_runs`). Release 1.0's engine lost a cycle at each change of slice. The
+slice's RTL is release 1.0's.
 
 Main's layout comes from the committed flow: the slice of clean run clean-5
 (`runs/clean-5.rst`) and, on that slice, the top of trial top-strip-1
@@ -41,7 +42,8 @@ the targets table and in `runs/signoff.csv`.
 - The project's checks on those databases (`make checks`, run top-strip-1-checks)
   fail the floorplan check on the slice's utilization: 53.6% of the core after
   routing, against the specification's 53% (the check takes 45% to 53.5%). Every
-  other check passes. `signoff/pending` lists the miss.
+  other check passes. `signoff/pending` lists the miss. Trial area-1 shows a fix
+  that is not yet in the flow (Known weaknesses).
 - The two levels were not built by one `make signoff` from an empty build folder.
   The top's stages ran in a scratch clone whose stage inputs equal main's (each stage
   reruns when the content of its inputs changes), over several sessions. A clean run
@@ -106,11 +108,13 @@ repairs (Status).
 ## Known weaknesses
 
 - The slice's utilization is 53.6% after routing, over the floorplan check's 53.5%
-  for the specification's 53% (clean-5; clean-2's slice had 53.4%). Clean-5's routed
-  repair put in 75 cells for hold after its route had read +0.2 ps at FF on scan
-  shift paths, which took it from 53.5% to 53.6% (`runs/clean-5.rst`). The repair
-  needs a new slice run and then a new top run on it, each longer than a working
-  session on this machine.
+  for the specification's 53% (clean-5; clean-2's slice had 53.4%). Its placement
+  repair builds the scan-enable tree from 96 BUFx24 (42.4 um2), the widest buffer it
+  may use. Trial area-1 (`runs/area-1.rst`) bars buffers wider than BUFx8 in that
+  repair (`runs/area-1/place.patch`): the slice then ends at 53.40% with setup +23.4
+  ps and hold +7.0 ps, and its sign-off passes. The patch is not in the flow, because
+  the signed-off top is built on clean-5's slice and a new top run takes longer than a
+  working session on this machine.
 - The resizer's hold repair on a routed database counts an endpoint repaired when
   its own estimate of a net that it examined exceeds the extracted wire: on clean-4's
   slice both routed repairs reported +8.0 ps and ended at +5.7 ps at FF, under the
